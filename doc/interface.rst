@@ -1,0 +1,561 @@
+Moraine-RFI interface
+=====================
+
+This document gives what you can see at the pins of the top level, ``moraine``, and of the band partition,
+``rfi_band``: ports, the register ring's packets, the register map and the test access port. Behaviour
+behind the registers is in the Moraine-RFI specification. Every port is active high unless its name ends
+in ``_n``. All transfers on ``clk`` are sampled on the rising edge.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 115.2 MHz (8.68 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset
+   * - ``smpB_valid`` (B = 0 to 3)
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Sample of band B is valid this cycle
+   * - ``smpB_first``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Sample is channel 0 V, the first of a spectrum
+   * - ``smpB_data``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - I in [15:8], Q in [7:0], two's complement
+   * - ``pblank``
+     - out
+     - 4
+     - ``clk``
+     - west
+     - Pulse blank, bit B for band B
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Result word valid
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - Packetizer takes the word
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - Result word
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last word of a record
+   * - ``rng_clk``
+     - in
+     - 1
+     -
+     - south
+     - Register ring clock, 25 MHz
+   * - ``rng_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Ring reset
+   * - ``rng_in_valid``
+     - in
+     - 1
+     - ``rng_clk``
+     - south
+     - Ring byte in is valid
+   * - ``rng_in_data``
+     - in
+     - 8
+     - ``rng_clk``
+     - south
+     - Ring byte in
+   * - ``rng_out_valid``
+     - out
+     - 1
+     - ``rng_clk``
+     - south
+     - Ring byte out is valid
+   * - ``rng_out_data``
+     - out
+     - 8
+     - ``rng_clk``
+     - south
+     - Ring byte out
+   * - ``tck``
+     - in
+     - 1
+     -
+     - south
+     - Test clock, 20 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Test port reset
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - south
+     - Test mode select and data in, sampled on the rising edge
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - south
+     - Test data out, launched on the rising edge
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Test mode: raw resets, SRAM enables held low
+   * - ``scan_in``
+     - in
+     - 21
+     - ``clk``, ``rng_clk``
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     - ``clk``, ``rng_clk``
+     - south
+     - Scan chain outputs
+
+Scan chains 0 to 15 are the partitions' (chain 4B+i is chain i of band B), 16 to 19 are the top's chains
+on ``clk`` and chain 20 is the top's chain on ``rng_clk``.
+
+Sample stream
+~~~~~~~~~~~~~
+
+A spectrum is 128 valid samples: channel 0 V, channel 0 H, channel 1 V and so on to channel 63 H.
+``smpB_first`` is high with channel 0 V only. The stream has no ready and is never stalled. A sample with
+``smpB_valid`` low is ignored. Power is P = I² + Q² (at most 32,768).
+
+Pulse blank
+~~~~~~~~~~~
+
+``pblank[B]`` goes high when a valid sample of band B has P above the band's ``PULSE_THRESHOLD``. If the
+channelizer launches such a sample at rising edge 0, ``pblank[B]`` is captured high at rising edge 4 and
+stays high for ``BLANK_HOLD`` further cycles after the last such sample. Blanking works whether or not the
+design is running, and ``pblank`` is low while ``rst_n`` is low.
+
+Result stream
+~~~~~~~~~~~~~
+
+A word moves when ``res_valid`` and ``res_ready`` are both high. ``res_valid``, ``res_data`` and
+``res_last`` hold until the word moves. A record is 256 words: word ``64*B + c`` covers band B and channel
+c, band 0 channel 0 first, with ``res_last`` on word 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:56]
+     - H count of unflagged slots
+   * - [55:32]
+     - H sum, scaled by ``OUTPUT_SHIFT`` and saturated to 24 bits
+   * - [31:24]
+     - V count of unflagged slots
+   * - [23:0]
+     - V sum, scaled and saturated
+
+The words of a band that ``BAND_ENABLE`` leaves out are zero.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on ``rng_clk``. Each node takes one byte a cycle while
+``rng_in_valid`` is high. Every packet is seven bytes, counted from the first valid byte after reset, and
+the bytes of a packet can have idle cycles between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - [7:0]
+     - HOP, the number of nodes still to pass
+   * - 1
+     - [7]
+     - WE, 1 for a write
+   * - 1
+     - [6]
+     - RSP, 1 in a response
+   * - 1
+     - [5:3]
+     - STATUS, 0 in a request
+   * - 1
+     - [2:0]
+     - TARGET: 0 top, 1 all four bands (write only), 4 to 7 band 0 to 3
+   * - 2
+     - [7:0]
+     - ADDR, the register address; bits [7:6] must be 0
+   * - 3 to 6
+     - [7:0]
+     - DATA[31:24], DATA[23:16], DATA[15:8], DATA[7:0]
+
+The node takes a request (RSP 0) with HOP 0 for itself. It passes every other packet on, one cycle later,
+with HOP reduced by one in a request and unchanged in a response. For a request that it takes, it sends
+one response packet of seven consecutive bytes: HOP 0, WE and TARGET and ADDR copied, RSP 1, the status
+below, and DATA holding the read data, the written data, or zero after an error. The response starts at most
+40 ``rng_clk`` cycles after the request's last byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - Done
+   * - 1
+     - REFUSED
+     - A setting written while ``BUSY``, or ``RUN`` set while ``BUSY`` or ``BIST_ACTIVE``; nothing changed
+   * - 2
+     - CORE_RESET
+     - The core was in reset; nothing changed, or the change was cleared by that reset
+   * - 3
+     - BAD_ADDRESS
+     - Unknown target, ADDR[7:6] not zero, or a read of target 1; nothing changed
+
+The ring master keeps one request outstanding on the ring. A byte that reaches the node while it sends a
+response, or while its own request is still being served, is discarded. Reads of unmapped addresses return
+zero and writes to unmapped or read-only addresses are ignored, both with status OK.
+
+Top registers (TARGET 0)
+------------------------
+
+"Setting" in the access column means that a write while ``BUSY`` is refused with REFUSED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ADDR
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Description
+   * - 0x00
+     - ID
+     - [31:0]
+     - 0x4D524649
+     - RO
+     - Design identifier
+   * - 0x01
+     - CONTROL
+     - [0] RUN
+     - 0
+     - RW
+     - Start (1) or stop (0) integration. Setting 1 is refused while ``BUSY`` or ``BIST_ACTIVE``. Writing 0 is always accepted.
+   * - 0x02
+     - STATUS
+     - [0] RUNNING, [1] BUSY, [2] BIST_ACTIVE, [3] STOPPING
+     - 0
+     - RO
+     - See the specification, section Run control
+   * - 0x03
+     - BAND_ENABLE
+     - [3:0]
+     - 0xF
+     - setting
+     - Bands that take part in a run
+   * - 0x04
+     - INTEGRATION
+     - [10:0] M, [23:16] L
+     - M 16, L 1
+     - setting
+     - Short integration length M (16 to 1,024 spectra) and long integration length L (1 to 255 slots). A write of M also writes M of every partition.
+   * - 0x05
+     - OUTPUT_SHIFT
+     - [5:0]
+     - 0
+     - setting
+     - Right shift of long-integration sums (0 to 47)
+   * - 0x06
+     - XPOL_RATIO
+     - [7:0]
+     - 0xFF
+     - setting
+     - Cross-polarization ratio, in sixteenths
+   * - 0x07
+     - XFREQ_RATIO
+     - [7:0]
+     - 0xFF
+     - setting
+     - Cross-frequency ratio, in sixteenths
+   * - 0x08
+     - XBAND_LIMIT
+     - [8:0]
+     - 256
+     - setting
+     - Cross-band flag when more flagged channels than this
+   * - 0x10
+     - DROPPED_RECORDS
+     - [15:0]
+     - 0
+     - RO
+     - Records dropped because no result half was free, saturating, cleared when RUN is set
+   * - 0x11
+     - SLOT_COUNT
+     - [7:0]
+     - 0
+     - RO
+     - Number of the slot now filling
+
+Values outside the stated ranges give unspecified results.
+
+Partition registers (TARGET 1, 4 to 7)
+--------------------------------------
+
+A write to TARGET 1 writes the register in every partition. All writes to partition registers are settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ADDR
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Description
+   * - 0x00
+     - M
+     - [10:0]
+     - 16
+     - setting
+     - Short integration length, also written by the top's INTEGRATION
+   * - 0x01
+     - SQUARE_SHIFT
+     - [3:0]
+     - 0
+     - setting
+     - k, the right shift of P² before it is summed (0 to 9)
+   * - 0x02
+     - KURTOSIS_HIGH
+     - [15:0]
+     - 0xFFFF
+     - setting
+     - K_hi, unsigned, 12 fraction bits
+   * - 0x03
+     - KURTOSIS_LOW
+     - [15:0]
+     - 0
+     - setting
+     - K_lo, unsigned, 12 fraction bits
+   * - 0x04
+     - POWER_THRESHOLD
+     - [25:0]
+     - 0x3FFFFFF
+     - setting
+     - Channel flagged when S1 is above this
+   * - 0x05
+     - PULSE_THRESHOLD
+     - [15:0]
+     - 0xFFFF
+     - setting
+     - Blank when P is above this
+   * - 0x06
+     - BLANK_HOLD
+     - [7:0]
+     - 0
+     - setting
+     - Extra cycles of ``pblank`` after the last pulse sample
+   * - 0x07
+     - WIDEN
+     - [1:0] Wt, [9:8] Wf
+     - 0
+     - setting
+     - Flag widening in slots (0 to 2) and channels (0 to 2)
+   * - 0x10
+     - INCOMPLETE_SLOTS
+     - [15:0]
+     - 0
+     - RO
+     - Slots flagged whole for missing samples, saturating, cleared when the partition's ``run`` rises
+   * - 0x11
+     - LATE_SLOTS
+     - [15:0]
+     - 0
+     - RO
+     - Slots flagged whole because their fused flags came too late, saturating, cleared likewise
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with one difference: ``tdo`` changes on the rising edge of ``tck``, half a
+cycle earlier than the standard asks, and is valid whenever the TAP is in Shift-IR or Shift-DR. Outside
+those states ``tdo`` is low. The instruction register is four bits and captures 0b0001. Test-Logic-Reset
+selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Data register
+   * - 0x1
+     - IDCODE
+     - 32 bits, 0x14D52001
+   * - 0x8
+     - BIST_START
+     - 1 bit, captures 0. Update-DR with 1 requests a BIST run.
+   * - 0x9
+     - BIST_STATUS
+     - 21 bits, captured: [0] DONE, [1] REFUSED, [2] ACTIVE, [20:3] FAIL[17:0]
+   * - 0xF and all others
+     - BYPASS
+     - 1 bit, captures 0
+
+Data registers shift least significant bit first. FAIL bit 4B+0 is band B's S1 accumulator macro, 4B+1
+its S2 accumulator macro, 4B+2 its V tile macro and 4B+3 its H tile macro. FAIL bit 16 is the
+long-integration macro and bit 17 the result macro.
+
+Partition ports
+---------------
+
+Every partition port is on ``clk`` and on the partition's south edge, at its east end, except ``rst_n``,
+which is asynchronous. The budgets are in the specification, section Partition port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock and raw core reset
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - in
+     - 1, 1, 16
+     - Sample stream of the band
+   * - ``pblank``
+     - out
+     - 1
+     - Pulse blank
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 6, 32
+     - Register access, one-cycle request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - One-cycle answer, two cycles after the request
+   * - ``run``, ``slot_strobe``
+     - in
+     - 1, 1
+     - Integration enable and slot strobe
+   * - ``rpt_valid``, ``rpt_slot``, ``rpt_chan``, ``rpt_pol``, ``rpt_power``, ``rpt_flags``
+     - out
+     - 1, 8, 6, 1, 26, 3
+     - Test pass report: S1 and own flags of one (channel, polarization)
+   * - ``fus_valid``, ``fus_slot``, ``fus_chan``, ``fus_flag``
+     - in
+     - 1, 8, 6, 1
+     - Fused flag of one cell
+   * - ``rei_valid``, ``rei_ready``, ``rei_slot``, ``rei_chan``, ``rei_pol``, ``rei_power``, ``rei_flag``
+     - out, in, out
+     - 1, 1, 8, 6, 1, 26, 1
+     - Re-integration stream
+   * - ``bist_start``, ``bist_done``, ``bist_fail``
+     - in, out, out
+     - 1, 1, 4
+     - Memory BIST
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - Scan
+
+``rpt_pol`` and ``rei_pol`` are 0 for V and 1 for H. ``rpt_flags`` is [0] kurtosis, [1] power, [2] slot
+incomplete. A word on ``rei_`` moves when ``rei_valid`` and ``rei_ready`` are both high, and its fields hold
+until it moves. ``bist_start`` is a one-cycle pulse. ``bist_done`` stays high from the end of a run until
+the next start, and ``bist_fail`` bits are valid while ``bist_done`` is high.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Accumulator port A
+     - Test pass read and accumulation read in one cycle
+     - The test pass wins. This happens only in a slot whose first spectrum is short, which is flagged incomplete.
+   * - Accumulator port B
+     - One write a cycle, from accumulation only
+     - No conflict
+   * - Tile macro (V or H)
+     - Test pass write and re-integration read
+     - The write wins, and the read waits a cycle. Each macro is written on every other cycle of a test pass.
+   * - Long-integration macro
+     - Reads and writes of the four ``rei_`` streams
+     - Round robin over bands with a word waiting, one value each two cycles
+   * - Result macro
+     - Handover write and east-stream read
+     - The write wins, and the read waits a cycle
+   * - Result halves
+     - New record while no half is empty
+     - While running, the record is dropped whole and counted. While stopping, ``rei_ready`` is held low until a half is empty.
+   * - Ring request and core reset
+     - Access in the same cycles as ``rst_n`` falls
+     - Either the normal answer or CORE_RESET. An access is never performed twice and never invented.
+   * - Ring request and ring reset
+     - ``rng_rst_n`` falls during an access
+     - The access is performed once or not at all. No response is sent.
+   * - BIST start and run
+     - Start while ``BUSY``, or RUN set while ``BIST_ACTIVE``
+     - The start is refused (REFUSED in BIST_STATUS), or the write is refused (REFUSED on the ring)
+   * - Register writes and run
+     - A setting written while ``BUSY``
+     - Refused; the setting keeps its value

@@ -1,0 +1,291 @@
+Moraine-RFI specification
+=========================
+
+Moraine-RFI finds and removes radio-frequency interference in four bands of channelizer output. Each band
+is handled by a hardened partition, ``rfi_band``, placed four times (``u_band0`` to ``u_band3``) under the
+top level, ``moraine``. A partition measures the power of every sample, accumulates power and power
+squared over short integrations, tests each channel for non-Gaussian and excess power, keeps the channel
+powers of recent slots in a tile buffer and streams the unflagged power to the top once every flag that
+touches it is known. The top fuses the partitions' flags across polarization, frequency and band, returns
+one fused flag per cell, sums the unflagged power over long integrations and sends the results east. The
+design runs at 115.2 MHz in IHP SG13G2. Ports, packets and registers are in the Moraine-RFI interface
+document.
+
+Terms
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+   * - spectrum
+     - 128 consecutive valid samples, channel 0 V first, channel 63 H last
+   * - M
+     - Short integration length, 16 to 1,024 spectra
+   * - slot
+     - One short integration of one band, numbered from 0 at the rise of ``run``, carried as 8 bits
+   * - cell
+     - One slot of one channel; its flag applies to both polarizations
+   * - L
+     - Long integration length, 1 to 255 slots
+   * - D
+     - Tile depth, the number of slots that the tile buffer holds, 8 (accepted range 4 to 8)
+   * - Wt, Wf
+     - Flag widening in slots and in channels, each 0 to 2
+   * - S1, S2
+     - Per (channel, polarization) and slot, S1 = ΣP and S2 = Σ round(P² / 2^k)
+
+Run control
+-----------
+
+You set the integration settings while ``BUSY`` is low, then set ``RUN``. The top then raises the
+partitions' ``run`` and gives the first slot strobe in the same cycle, and gives a strobe every M·128
+cycles after that. Strobe j opens slot j. The partition of a band that ``BAND_ENABLE`` leaves out sees
+``run`` low throughout.
+
+When you clear ``RUN``, ``STOPPING`` is set and the top lets the current slot run to its end. At the cycle in
+which the next strobe would come it lowers the partitions' ``run`` instead. Every enabled band therefore ends
+on the same slot, the last slot. Each partition tests it and drains every tested slot, and the top sends
+every complete long integration and discards a partial one. ``BUSY`` is set when ``RUN`` is accepted and
+cleared when the long integration has taken the last slot of every enabled band. While ``BUSY`` is set,
+every setting write and a write that sets ``RUN`` are refused. While memory BIST is active, a write that
+sets ``RUN`` is refused.
+
+Partition
+---------
+
+Slot boundaries
+~~~~~~~~~~~~~~~
+
+After a strobe, or after its ``run`` falls, the partition looks for ``smp_first`` in the 128 cycles that
+start with the cycle in which it sees the strobe. The first ``smp_first`` in that window is the slot
+boundary, and the sample that carries it is the first of the new slot. If none comes, the boundary is
+forced at the end of the window, and the new slot is incomplete. At a boundary after a strobe, the
+previous slot ends and slot j begins. At the boundary after ``run`` falls, the last slot ends and no new
+slot begins. Because every band's boundary follows the same strobe within one spectrum, every enabled band
+produces every slot, and the bands stay within 128 cycles of each other.
+
+A slot is complete when its boundary came from ``smp_first``, it holds exactly M spectra, and every
+spectrum in it holds exactly 128 valid samples (each ``smp_first`` comes after exactly 128 valid samples
+since the previous one, and the next boundary comes after exactly 128 valid samples of the last spectrum).
+Otherwise it is incomplete: every channel of it is flagged, and ``INCOMPLETE_SLOTS`` counts it. Samples
+while the partition's ``run`` is low are not integrated.
+
+Detector
+~~~~~~~~
+
+The port register captures each sample. The next stage forms I² and Q², and the stage after adds them to
+P and compares P with ``PULSE_THRESHOLD``. P² is formed from P in the stages that follow. The blank register is set by a valid sample whose P is above the
+threshold, and a counter then keeps it set for ``BLANK_HOLD`` more cycles after the last such sample. The
+blank register drives ``pblank`` with no logic after it, which gives the four-cycle latency of the interface
+document.
+
+Accumulator
+~~~~~~~~~~~
+
+Two two-port 256x32 SRAMs hold S1 and S2, addressed by {bank, channel, polarization}. Slot n fills bank
+n mod 2. Port A reads and port B writes, each once a cycle. In the first spectrum of a slot every sample
+writes its P and round(P² / 2^k) without reading. Later samples read the entry, add and write it back. The
+same entry comes back only 128 samples later, so the read-add-write pipeline needs no bypass. S2
+saturates at 2^32 − 1; S1 needs 26 bits and never overflows. Rounding is
+round(x / 2^k) = (x + 2^(k−1)) >> k for k of 1 or more, and x for k of 0.
+
+Test pass
+~~~~~~~~~
+
+When slot n ends, its test pass reads bank n mod 2 on port A for 128 consecutive cycles, one
+(channel, polarization) a cycle in spectrum order, on a counter of its own. It runs while the first
+spectrum of slot n+1 writes without reading, so port A is free. For each entry, with S1 of 26 bits, S2 of
+32 bits and M, k, K_hi and K_lo from the registers:
+
+* A = M · S2 · 2^k · 4096 and B = S1².
+* The kurtosis flag is set when A > K_hi · B or A < K_lo · B (exact integer arithmetic).
+* The power flag is set when S1 > ``POWER_THRESHOLD``.
+* The incomplete flag is set when the slot is incomplete.
+
+For Gaussian noise M·S2·2^k/S1² is close to 2, so K_hi and K_lo sit on either side of 2 · 4096. The tester
+is fully pipelined. It sends each entry on ``rpt_`` with the slot number and writes S1 to the tile
+buffer.
+
+Tile buffer
+~~~~~~~~~~~
+
+Two single-port 512x32 SRAMs, one for V and one for H, hold S1 of D slots, addressed by
+{position, channel}. The position is a counter that steps once a slot, modulo D, and is cleared when the
+partition's ``run`` rises. V and H entries alternate in a test pass, so each macro is written on every other
+cycle of it, and re-integration reads on the free cycles.
+
+Cluster flagger
+~~~~~~~~~~~~~~~
+
+The flag map, in flops, holds one fused flag per channel for the D tested slots and for the two slots that
+left last, with a mark for each slot whose 64 fused flags have all arrived. Rows are cleared when ``run``
+rises. The top returns 64 fused flags for each slot on ``fus_``, and each is stored in the row of its slot
+number.
+
+The final flag of cell (n, c) is the OR of the fused flags of cells (n', c') with |n' − n| ≤ Wt and
+|c' − c| ≤ Wf, for the slots n' of this run that are tested, and for channels 0 to 63. Slots before slot 0 and
+after the last slot count as clear.
+
+Re-integration
+~~~~~~~~~~~~~~
+
+Slot n may leave when the fused flags of slots n to n + Wt have all arrived, counting slots after the last
+slot as arrived. Re-integration then reads its 128 S1 values from the tile buffer in spectrum order and sends
+each on ``rei_`` with its final flag, under ``rei_ready``. Slots leave in order. If at the end of the test pass
+of slot n + D − 1 slot n has not started to leave, it leaves at once with every flag set, and
+``LATE_SLOTS`` counts it. With Wt at most D − 2 and the top's fusion latency of under 600 cycles, a
+slot always becomes free to leave before that point. A slot leaves within 1,024 cycles when the top serves the
+four bands, and the window before its tile position is written again is at least (M − 1) · 128 = 1,920
+cycles.
+
+Registers and reset
+~~~~~~~~~~~~~~~~~~~
+
+A ``cfg_req`` is answered by ``cfg_ack`` with ``cfg_rdata`` two cycles later. The partition synchronizes
+``rst_n`` with two stages of its own. ``test_mode`` selects the raw pin instead.
+
+Top
+---
+
+Fusion
+~~~~~~
+
+The top has one fusion lane per band. A lane takes the band's report of a slot from ``rpt_`` and forms, for
+each channel c, with V = S1 of (c, V), H = S1 of (c, H) and Q(c) = V + H:
+
+* own(c): any ``rpt_flags`` bit of either polarization.
+* xpol(c): 16·V > XPOL_RATIO·H or 16·H > XPOL_RATIO·V.
+* xfreq(c): 16·n(c)·Q(c) > XFREQ_RATIO·N(c), where N(c) is the sum of Q over the existing channels among c−2,
+  c−1, c+1 and c+2 and n(c) is their number.
+* lane flag(c) = own(c) OR xpol(c) OR xfreq(c).
+
+When every enabled band has reported slot n, the cross-band flag of slot n is set when the number of set lane
+flags over all enabled bands is above ``XBAND_LIMIT``. The fused flag of a cell is its lane flag OR the
+cross-band flag. The top then sends the 64 fused flags of slot n on ``fus_`` to every enabled band, channel 0
+first, one a cycle. The fusion matches reports by slot number, and a band gets the fused flags of a slot only
+after its own report of that slot. It needs no time-out, because every enabled band reports every slot within
+a spectrum of the others.
+
+Long integration
+~~~~~~~~~~~~~~~~
+
+The long-integration memory, one single-port 512x64 SRAM, holds for each (band, channel, polarization) a
+48-bit sum in [47:0] and a 16-bit count in [63:48]. The top takes one ``rei_`` value each two cycles,
+round robin over the bands with a value waiting. An unflagged value adds its power and one to the count. A
+flagged value adds zero to both.
+
+Each band has a position counter, modulo L, that is cleared when ``RUN`` is accepted and steps after the
+band's 128th value of a slot. A value at position 0 writes its entry without reading it. A value at position
+L − 1 reads the entry, adds itself and hands the total to the result buffer without writing back. Other values
+read, add and write. With L of 1 every value goes straight to the result buffer. A record thus depends only on
+its own slots.
+
+Result buffer and east stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result memory, one single-port 512x64 SRAM, is two halves of 256 words. A record fills one half: each
+handover writes the V or the H half of word (band, channel) with the memory's bit mask, as count (saturated
+to 8 bits) and sum shifted right by ``OUTPUT_SHIFT`` (saturated to 24 bits). A record is complete when every
+enabled band has handed over its 128 values. The east stream then sends the half, with zero for the words
+of disabled bands, and the half is empty again after word 255 has moved. A record needs an empty half when its
+first handover comes. If there is none, the record is dropped whole and ``DROPPED_RECORDS`` counts it while
+``RUN`` is set. While the design is stopping, the top instead holds ``rei_ready`` low at that record's first
+handover until a half is empty, so no complete record is lost at a stop.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The ring node works on ``rng_clk``. A request that it takes for a core register is passed to ``clk`` by a
+four-phase handshake: the node holds address, data and write enable in registers without reset and raises a
+request level. The core synchronizes the level, performs the access once, holds the answer in registers
+without reset and raises an acknowledge level. The node synchronizes the acknowledge, takes the answer and
+drops its request, and the core then drops its acknowledge. A falling request never starts an access, and
+the held fields never change while a request is raised, so a reset on either side can neither invent nor
+replay an access nor let the core capture changing data.
+
+Memory BIST
+~~~~~~~~~~~
+
+A BIST start comes from the test port on ``tck`` as a request level that the core acknowledges, in the same
+four-phase form. The core accepts it only while ``BUSY`` is low, and otherwise sets REFUSED in BIST_STATUS.
+The core also refuses a start while ACTIVE is set. An accepted start clears DONE, REFUSED and FAIL, sets ACTIVE and starts every engine: one in each partition and one
+at the top. ``DONE``, ``ACTIVE`` and ``FAIL`` reach the test port through two-stage synchronizers. They change
+only at the start and at the end of a run.
+
+Each engine tests its macros one after the other with March C- and two data backgrounds, 0x00000000 and
+0x55555555 (repeated to the word width): ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), where 0 is the
+background and 1 its complement, and every operation takes one cycle. Each two-port macro then gets a
+concurrent pass: for each address a from 0 upward, port B writes a with {4{a}} while port A reads a − 1
+(modulo the size), and a final cycle reads the last address. A read that differs from the value expected
+sets the macro's FAIL bit. The functional and BIST enables of a macro are held low from one cycle before to
+one cycle after each change of its BIST enable. March C- overwrites every memory, which is harmless because
+a run writes every entry before it reads it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8.68 ns
+     - Partitions, core registers, fusion, long integration, results, BIST
+   * - ``rng_clk``
+     - 40 ns
+     - Ring node
+   * - ``tck``
+     - 50 ns
+     - Test access port
+
+The three clocks are asynchronous to each other and run without stopping. Each reset asserts
+asynchronously and releases through a two-stage synchronizer in its own domain. Every reset must be held low
+for at least 200 ns, four periods of ``tck``, the slowest clock. That covers two periods of the slowest clock
+on the far side of each crossing, so that the other domain sees the reset and withdraws a pending request
+before the reset ends, plus the release of the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - Every core register returns to its reset value. ``RUN``, ``BUSY`` and ``pblank`` go low, the result
+       halves are emptied and ``res_valid`` goes low. A running BIST stops and DONE, ACTIVE and FAIL are
+       cleared. While the ring node sees the core in reset it answers core accesses with CORE_RESET, and the
+       test port withdraws a pending BIST start.
+   * - ``rng_rst_n``
+     - The ring node returns to idle, packet framing restarts with the next valid byte and a response in
+       progress is lost. Core registers keep their values. A core access already started completes once,
+       and none is started by the reset.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and a pending BIST start is withdrawn. A BIST
+       run already accepted goes on, and its status can be read afterwards.
+
+Partition port budgets
+----------------------
+
+Budgets are counted from the mean clock arrival at the registers. The sample inputs arrive at the top's
+pins 5.6 ns after the edge and ``pblank`` must leave them 5.6 ns before the next. Of the 3.08 ns left, the top
+takes 1.6 ns for each crossing, which covers about 2.4 mm of buffered wire, and the partition keeps the rest.
+Every other partition port is registered on both sides and gets half a period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Partition budget
+   * - ``smp_*`` input
+     - 7.2 ns input delay
+   * - ``pblank`` output
+     - 7.2 ns output delay
+   * - ``cfg_*``, ``run``, ``slot_strobe``, ``fus_*``, ``rei_ready``, ``bist_start`` inputs
+     - 4.3 ns input delay
+   * - ``cfg_*``, ``rpt_*``, ``rei_*``, ``bist_*`` outputs
+     - 4.3 ns output delay
+   * - ``scan_*`` in shift mode
+     - 25 ns
