@@ -239,8 +239,11 @@ the bytes of a packet can have idle cycles between them.
      - [7:0]
      - DATA[31:24], DATA[23:16], DATA[15:8], DATA[7:0]
 
-The node takes a request (RSP 0) with HOP 0 for itself. It passes every other packet on, one cycle later,
-with HOP reduced by one in a request and unchanged in a response. For a request that it takes, it sends
+The node takes a request (RSP 0) with HOP 0 for itself. It passes every other packet on, with HOP reduced
+by one in a request and unchanged in a response. A packet with HOP above 0 is always treated as a request and
+leaves one cycle after each of its bytes arrives. A packet with HOP 0 is held until its byte 1 shows whether
+it is a response, so a passing response, and bytes that follow it without an idle cycle, leave two cycles
+after they arrive. For a request that it takes, it sends
 one response packet of seven consecutive bytes: HOP 0, WE and TARGET and ADDR copied, RSP 1, the status
 below, and DATA holding the read data, the written data, or zero after an error. The response starts at most
 40 ``rng_clk`` cycles after the request's last byte.
@@ -264,8 +267,10 @@ below, and DATA holding the read data, the written data, or zero after an error.
      - BAD_ADDRESS
      - Unknown target, ADDR[7:6] not zero, or a read of target 1; nothing changed
 
-The ring master keeps one request outstanding on the ring. A byte that reaches the node while it sends a
-response, or while its own request is still being served, is discarded. Reads of unmapped addresses return
+The ring master keeps one request outstanding on the ring. A packet whose byte 0 reaches the node while it
+sends a response, or while its own request is still being served, is discarded whole. Discarded bytes still
+count for packet framing. BAD_ADDRESS takes precedence over CORE_RESET. After ``rng_rst_n`` rises, the node
+takes bytes from the third rising edge of ``rng_clk`` on. Reads of unmapped addresses return
 zero and writes to unmapped or read-only addresses are ignored, both with status OK.
 
 Top registers (TARGET 0)
@@ -299,7 +304,7 @@ Top registers (TARGET 0)
      - [0] RUNNING, [1] BUSY, [2] BIST_ACTIVE, [3] STOPPING
      - 0
      - RO
-     - See the specification, section Run control
+     - RUNNING is high while the partitions' ``run`` is high. STOPPING is set from the write that clears RUN until BUSY falls.
    * - 0x03
      - BAND_ENABLE
      - [3:0]
@@ -429,8 +434,9 @@ A write to TARGET 1 writes the register in every partition. All writes to partit
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with one difference: ``tdo`` changes on the rising edge of ``tck``, half a
-cycle earlier than the standard asks, and is valid whenever the TAP is in Shift-IR or Shift-DR. Outside
+The TAP follows IEEE 1149.1 with two differences. ``tdo`` changes on the rising edge of ``tck``, half a
+cycle earlier than the standard asks, and is valid whenever the TAP is in Shift-IR or Shift-DR. Update-IR and
+Update-DR act on the rising edge that leaves the Update state, half a cycle later than the standard. Outside
 those states ``tdo`` is low. The instruction register is four bits and captures 0b0001. Test-Logic-Reset
 selects IDCODE.
 
@@ -453,7 +459,10 @@ selects IDCODE.
      - BYPASS
      - 1 bit, captures 0
 
-Data registers shift least significant bit first. FAIL bit 4B+0 is band B's S1 accumulator macro, 4B+1
+Data registers shift least significant bit first. BIST status reaches the test port up to eight ``tck``
+cycles after it changes in the core, so read BIST_STATUS no sooner than eight ``tck`` cycles after the
+Update-DR that requests a run. A refused start leaves DONE and FAIL of the previous run. A second Update-DR
+with 1 while a start is still pending is ignored. FAIL bit 4B+0 is band B's S1 accumulator macro, 4B+1
 its S2 accumulator macro, 4B+2 its V tile macro and 4B+3 its H tile macro. FAIL bit 16 is the
 long-integration macro and bit 17 the result macro.
 
@@ -556,6 +565,9 @@ Where requests meet
    * - BIST start and run
      - Start while ``BUSY``, or RUN set while ``BIST_ACTIVE``
      - The start is refused (REFUSED in BIST_STATUS), or the write is refused (REFUSED on the ring)
+   * - BIST start and RUN write
+     - Both in the same ``clk`` cycle
+     - The start is accepted and the write is refused
    * - Register writes and run
      - A setting written while ``BUSY``
      - Refused; the setting keeps its value

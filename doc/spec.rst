@@ -48,7 +48,8 @@ When you clear ``RUN``, ``STOPPING`` is set and the top lets the current slot ru
 which the next strobe would come it lowers the partitions' ``run`` instead. Every enabled band therefore ends
 on the same slot, the last slot. Each partition tests it and drains every tested slot, and the top sends
 every complete long integration and discards a partial one. ``BUSY`` is set when ``RUN`` is accepted and
-cleared when the long integration has taken the last slot of every enabled band. While ``BUSY`` is set,
+cleared when the long integration has taken the last slot of every enabled band and both result halves have
+left the east stream. While ``BUSY`` is set,
 every setting write and a write that sets ``RUN`` are refused. While memory BIST is active, a write that
 sets ``RUN`` is refused.
 
@@ -69,8 +70,19 @@ produces every slot, and the bands stay within 128 cycles of each other.
 A slot is complete when its boundary came from ``smp_first``, it holds exactly M spectra, and every
 spectrum in it holds exactly 128 valid samples (each ``smp_first`` comes after exactly 128 valid samples
 since the previous one, and the next boundary comes after exactly 128 valid samples of the last spectrum).
-Otherwise it is incomplete: every channel of it is flagged, and ``INCOMPLETE_SLOTS`` counts it. Samples
-while the partition's ``run`` is low are not integrated.
+Otherwise it is incomplete: every channel of it is flagged, and ``INCOMPLETE_SLOTS`` counts it when it
+ends, the last slot of a run included.
+
+The window holds the samples that arrive together with the strobe (or with the fall of ``run``) and in the
+127 cycles after it. Only a valid sample counts as ``smp_first``. A forced boundary falls in the cycle after
+the window, and a sample in that cycle is the first of the new slot even if it carries ``smp_first``. A
+forced boundary makes only the slot that it opens incomplete. A strobe while ``run`` is low is ignored, and a
+strobe during an open window starts the window again, so the slot takes the later strobe's number.
+
+Samples are integrated only inside a slot. Samples that arrive after ``run`` falls and before the boundary
+that follows belong to the last slot, and samples before the first boundary of a run or after the last are
+not integrated. The first spectrum of a slot runs from its boundary to the next ``smp_first``. A sample's
+channel and polarization come from the number of valid samples since the last ``smp_first``, modulo 128.
 
 Detector
 ~~~~~~~~
@@ -95,8 +107,11 @@ Test pass
 ~~~~~~~~~
 
 When slot n ends, its test pass reads bank n mod 2 on port A for 128 consecutive cycles, one
-(channel, polarization) a cycle in spectrum order, on a counter of its own. It runs while the first
-spectrum of slot n+1 writes without reading, so port A is free. For each entry, with S1 of 26 bits, S2 of
+(channel, polarization) a cycle in spectrum order, on a counter of its own. It starts in the cycle after the
+boundary is registered, and the first ``rpt_`` entry leaves nine cycles after the boundary sample's port
+register. It runs while the first spectrum of slot n+1 writes without reading, so port A is free. An
+accumulation read that loses port A to the test pass is not repeated and the sum that it writes is
+undefined. Such a slot is always flagged incomplete. For each entry, with S1 of 26 bits, S2 of
 32 bits and M, k, K_hi and K_lo from the registers:
 
 * A = M · S2 · 2^k · 4096 and B = S1².
@@ -124,7 +139,9 @@ left last, with a mark for each slot whose 64 fused flags have all arrived. Rows
 rises. The top returns 64 fused flags for each slot on ``fus_``, and each is stored in the row of its slot
 number.
 
-The final flag of cell (n, c) is the OR of the fused flags of cells (n', c') with |n' − n| ≤ Wt and
+A slot's fused flags count as arrived when the flag of its channel 63 has been stored. The final flags of a
+slot are formed when it starts to leave, from the fused flags stored then. The final flag of cell (n, c) is
+the OR of the fused flags of cells (n', c') with |n' − n| ≤ Wt and
 |c' − c| ≤ Wf, for the slots n' of this run that are tested, and for channels 0 to 63. Slots before slot 0 and
 after the last slot count as clear.
 
@@ -134,8 +151,8 @@ Re-integration
 Slot n may leave when the fused flags of slots n to n + Wt have all arrived, counting slots after the last
 slot as arrived. Re-integration then reads its 128 S1 values from the tile buffer in spectrum order and sends
 each on ``rei_`` with its final flag, under ``rei_ready``. Slots leave in order. If at the end of the test pass
-of slot n + D − 1 slot n has not started to leave, it leaves at once with every flag set, and
-``LATE_SLOTS`` counts it. With Wt at most D − 2 and the top's fusion latency of under 600 cycles, a
+of slot n + D − 1 slot n has not started to leave, it is marked late and leaves with every flag set as soon
+as slot n − 1 has been read. ``LATE_SLOTS`` counts it. With Wt at most D − 2 and the top's fusion latency of under 600 cycles, a
 slot always becomes free to leave before that point. A slot leaves within 1,024 cycles when the top serves the
 four bands, and the window before its tile position is written again is at least (M − 1) · 128 = 1,920
 cycles.
@@ -143,7 +160,8 @@ cycles.
 Registers and reset
 ~~~~~~~~~~~~~~~~~~~
 
-A ``cfg_req`` is answered by ``cfg_ack`` with ``cfg_rdata`` two cycles later. The partition synchronizes
+A ``cfg_req`` is answered by ``cfg_ack`` with ``cfg_rdata`` two cycles later. For a write, ``cfg_rdata``
+holds the register's value from before the write. Writes to the counters are ignored. The partition synchronizes
 ``rst_n`` with two stages of its own. ``test_mode`` selects the raw pin instead.
 
 Top
@@ -164,8 +182,11 @@ each channel c, with V = S1 of (c, V), H = S1 of (c, H) and Q(c) = V + H:
 When every enabled band has reported slot n, the cross-band flag of slot n is set when the number of set lane
 flags over all enabled bands is above ``XBAND_LIMIT``. The fused flag of a cell is its lane flag OR the
 cross-band flag. The top then sends the 64 fused flags of slot n on ``fus_`` to every enabled band, channel 0
-first, one a cycle. The fusion matches reports by slot number, and a band gets the fused flags of a slot only
-after its own report of that slot. It needs no time-out, because every enabled band reports every slot within
+first, one a cycle. The fused flags go band by band, in band order, 64 consecutive cycles for each enabled
+band, and the last band's flags end within 280 cycles of the last report of the slot. The fusion matches
+reports by slot number, and a band gets the fused flags of a slot only after its own report of that slot. A
+lane holds the flags of the latest slot that its band reported, and a newer report replaces a slot not yet
+fused. It needs no time-out, because every enabled band reports every slot within
 a spectrum of the others.
 
 Long integration
@@ -189,10 +210,11 @@ The result memory, one single-port 512x64 SRAM, is two halves of 256 words. A re
 handover writes the V or the H half of word (band, channel) with the memory's bit mask, as count (saturated
 to 8 bits) and sum shifted right by ``OUTPUT_SHIFT`` (saturated to 24 bits). A record is complete when every
 enabled band has handed over its 128 values. The east stream then sends the half, with zero for the words
-of disabled bands, and the half is empty again after word 255 has moved. A record needs an empty half when its
-first handover comes. If there is none, the record is dropped whole and ``DROPPED_RECORDS`` counts it while
-``RUN`` is set. While the design is stopping, the top instead holds ``rei_ready`` low at that record's first
-handover until a half is empty, so no complete record is lost at a stop.
+of disabled bands, and the half is empty again after word 255 has moved. A record's first handover is the first value at position L − 1 of any enabled band, and the
+record needs an empty half then. If there is none, the record is dropped whole and ``DROPPED_RECORDS`` counts it while
+``RUN`` is set. While the design is stopping, the top instead holds ``rei_ready`` low for each band whose
+next value would be that handover, until a half is empty, so no complete record is lost at a stop. Other
+bands go on. A record is dropped at most once.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -218,8 +240,11 @@ Each engine tests its macros one after the other with March C- and two data back
 0x55555555 (repeated to the word width): ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), where 0 is the
 background and 1 its complement, and every operation takes one cycle. Each two-port macro then gets a
 concurrent pass: for each address a from 0 upward, port B writes a with {4{a}} while port A reads a − 1
-(modulo the size), and a final cycle reads the last address. A read that differs from the value expected
-sets the macro's FAIL bit. The functional and BIST enables of a macro are held low from one cycle before to
+(modulo the size), and a final cycle reads the last address. At a = 0 port A reads the last address, which
+still holds the second background, and that is the value expected. A read that differs from the value
+expected sets the macro's FAIL bit. A partition tests S1, S2, V and H in that order and keeps the BIST
+enable high from before the first macro to after the last. Its run takes 31,258 cycles from ``bist_start``
+to ``bist_done``. The top tests the long-integration macro and then the result macro. The functional and BIST enables of a macro are held low from one cycle before to
 one cycle after each change of its BIST enable. March C- overwrites every memory, which is harmless because
 a run writes every entry before it reads it.
 

@@ -56,9 +56,14 @@ module sram_1p_512x64 (
 
     // Check no access one cycle around a BIST enable change
     // A core reset drops the BIST enable at once, so the check rests while it lasts.
-    property quiet_around_bist_change;
-        @(posedge clk) disable iff (!rst_n) (bist_enable != $past(bist_enable)) |-> !$past(any_enable) && !any_enable ##1 !any_enable;
+    property quiet_at_bist_change;
+        @(posedge clk) disable iff (!rst_n) (bist_enable != $past(bist_enable)) |-> !$past(any_enable) && !any_enable;
     endproperty
-    assert property (quiet_around_bist_change);
+    assert property (quiet_at_bist_change);
+
+    property quiet_after_bist_change;
+        @(posedge clk) disable iff (!rst_n) ($past(bist_enable) != $past(bist_enable, 2)) |-> !any_enable;
+    endproperty
+    assert property (quiet_after_bist_change);
 
 endmodule

@@ -1,0 +1,114 @@
+Moraine-RFI design review
+=========================
+
+The plan was reviewed before design work by passes that had only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets. A second reading of the plan added further cases. The
+table keeps each fault that held, with its fix and the bench run or flow run that covers it. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At every start the first touch of a long-integration entry sends stale contents (power-up, BIST) east as
+       a finished record, and at a stop the last long integration is never sent.
+     - wrong behaviour
+     - The first value of a long integration writes without reading, and the last reads, adds and hands the
+       total over without writing back.
+     - ``test=records``: first and last records after reset, after BIST and after a stop, L = 1 and L = 3
+   * - R2
+     - After a stop, tested slots stay in the tile buffer and a disabled band never writes its words, so no
+       record completes and the east stream stalls.
+     - wrong behaviour
+     - Partitions drain every tested slot in order at a stop. Words of a disabled band read as zero.
+     - ``test=stop``: stop in mid long integration, band enable 0111
+   * - R3
+     - A reset of one domain alone breaks the ring crossing: a held write is replayed on a reset core, a ring
+       reset invents an access, and a core reset restarts BIST.
+     - blocks a requirement
+     - Four-phase request and acknowledge levels, held fields without reset, error answer while the core is in
+       reset, BIST start withdrawn on a core reset, minimum reset length of 200 ns.
+     - ``test=resets``
+   * - R4
+     - BIST started while running breaks the macros' rule of no access around a BIST enable change and
+       overwrites live sums.
+     - wrong behaviour
+     - BIST accepted only while not busy. Enables held low around each BIST enable change, checked by an
+       assertion in every SRAM wrapper.
+     - ``test=bist``; BIST on the final netlist
+   * - R5
+     - A setting written while running mis-tests a slot, and bands change M at different boundaries.
+     - wrong behaviour
+     - Settings are refused with REFUSED while busy.
+     - ``test=config``
+   * - R6
+     - A band that starts late lags the others for good and, with 3-bit slot tags, takes another slot's flags.
+     - wrong behaviour
+     - Slot strobe from the top, 8-bit slot numbers on every interface, fused flags only after the band's own
+       report, incomplete slots flagged whole.
+     - ``test=bands``: one band silent mid-run, one started 3,000 cycles late
+   * - R7
+     - The top's grid cannot reach the 512x64 macros, whose supply pins are vertical Metal4.
+     - blocks sign-off
+     - Metal5 macro grid over both top SRAMs, Metal5 straps and Metal1 rails in the spine.
+     - top grid run (not run yet)
+   * - R8
+     - With taps only at the north and south edges, stock partition TopMetal1 straps give about 10 mV of drop
+       at mid-die.
+     - costly to fix later
+     - Partition TopMetal1 at least 20% of the width per rail, drop shared as 1.2% top and 0.4% partition.
+     - floorplan check in CI (seen to fail on a partition with less cover); top IR run (not run yet)
+   * - R9
+     - The locked cell count was read as the planned 17,000 with a 1.5 margin.
+     - none
+     - No change. The locked figure is twice the plan.
+     - first synthesis cell count
+   * - R10
+     - A band whose samples stop never sees the ``smp_first`` that ends its slot, so that slot is never tested
+       or drained, and the top must wait on a time-out for it.
+     - wrong behaviour
+     - The partition forces a slot boundary one spectrum after the strobe, so every enabled band reports every
+       slot. The fusion needs no time-out.
+     - ``test=bands``
+   * - R11
+     - The 8-bit slot number wraps. With L = 10, slot 256 is taken as a first slot (256 mod 10 is not 0), and
+       with D = 5 slots 255 and 256 share a tile position.
+     - wrong behaviour
+     - Counters modulo L at the top and modulo D in the partition, cleared when the run starts.
+     - model check of the long-integration position; not yet run past 256 slots
+   * - R12
+     - While tested slots still drain after a stop, a new L or a new run is accepted because ``RUN`` is low, and
+       alters the data that is still leaving.
+     - wrong behaviour
+     - ``BUSY`` from the start of a run until the last slot is taken; settings and ``RUN`` refused while it is set.
+     - ``test=config``
+   * - R13
+     - A reset of one domain clears the other domain's handshake flops asynchronously, in the middle of a
+       register write.
+     - blocks a requirement
+     - Four-phase levels: a reset only lowers its own level, held fields are not reset, and the running domain
+       sees the change through its synchronizer.
+     - ``test=resets``
+   * - R14
+     - At a stop with M = 1,024 and L = 1, tested slots drain back to back and make records faster than the east
+       stream takes them, so complete records are dropped.
+     - wrong behaviour
+     - While stopping, ``rei_ready`` is held low at a record's first handover until a result half is empty.
+     - ``test=backpressure``
+   * - R15
+     - ``RUN`` set while BIST runs is accepted, and the first spectrum's writes are lost to BIST mode.
+     - wrong behaviour
+     - ``RUN`` is refused while BIST is active.
+     - ``test=bist``
+   * - R16
+     - If ``RUN`` falls just after a strobe, a band whose ``smp_first`` is early ends the slot and tests it,
+       while a later band stops inside it, so the bands stop on different slots.
+     - wrong behaviour
+     - The partitions' ``run`` falls at the instant of the next strobe, so every band ends the same slot.
+     - ``test=stop``
