@@ -30,7 +30,7 @@ Terms
    * - L
      - Long integration length, 1 to 255 slots
    * - D
-     - Tile depth, the number of slots that the tile buffer holds, 8 (accepted range 4 to 8)
+     - Tile depth, the number of slots that the tile buffer holds, 4 (accepted range 4 to 8, see Size)
    * - Wt, Wf
      - Flag widening in slots and in channels, each 0 to 2
    * - S1, S2
@@ -314,3 +314,12 @@ Every other partition port is registered on both sides and gets half a period.
      - 4.3 ns output delay
    * - ``scan_*`` in shift mode
      - 25 ns
+
+Size
+----
+
+The tile depth D is the parameter that moves the partition's size most, through the flag map and the
+widening multiplexers. The first synthesis of the full partition gave 23,234 cells at D = 8 and 21,234 at
+D = 4 (slow corner, before scan). The plan's estimate is 17,000, so D is 4, the depth nearest to it. The
+window rule Wt ≤ D − 2 still allows the full widening of two slots. Synthesis runs are recorded in the run
+records.

@@ -2,7 +2,7 @@
 package moraine_pkg;
 
     // Sizes
-    localparam int TILE_DEPTH = 8;
+    localparam int TILE_DEPTH = 4;
     localparam int CHANNELS = 64;
     localparam int BANDS = 4;
 

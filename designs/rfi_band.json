@@ -1,0 +1,88 @@
+{
+  "top": "rfi_band",
+  "files": [
+    "rtl/moraine_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/march_engine.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sram_1p_512x32.sv",
+    "rtl/lib/sram_1p_512x64.sv",
+    "rtl/lib/sram_2p_256x32.sv",
+    "rtl/lib/sync_bit.sv",
+    "rtl/band/band_accumulator.sv",
+    "rtl/band/band_bist.sv",
+    "rtl/band/band_detector.sv",
+    "rtl/band/band_drain.sv",
+    "rtl/band/band_flagger.sv",
+    "rtl/band/band_regs.sv",
+    "rtl/band/band_slot.sv",
+    "rtl/band/band_tester.sv",
+    "rtl/band/rfi_band.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "moraine_tb",
+    "files": [
+      "rtl/top/core_regs.sv",
+      "rtl/top/fusion.sv",
+      "rtl/top/fusion_lane.sv",
+      "rtl/top/long_integration.sv",
+      "rtl/top/moraine.sv",
+      "rtl/top/result_buffer.sv",
+      "rtl/top/ring_bridge.sv",
+      "rtl/top/ring_node.sv",
+      "rtl/top/tap.sv",
+      "rtl/top/top_bist.sv",
+      "rtl/top/top_datapath.sv",
+      "tb/sram_fault_pkg.sv",
+      "model/moraine_model_pkg.sv",
+      "tb/moraine_tb_pkg.sv",
+      "tb/sample_source.sv",
+      "tb/ring_master.sv",
+      "tb/tap_master.sv",
+      "tb/result_sink.sv",
+      "tb/moraine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_band0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/moraine_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rfi_band.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

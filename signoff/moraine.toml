@@ -1,0 +1,44 @@
+include = "signoff/moraine.limits.toml"
+design = "designs/moraine.json"
+patience = 3
+
+[files]
+synth = "build/moraine/synth/moraine.v"
+def = "build/moraine/final.def"
+gds = "build/moraine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "rfi_band"
+lef = "build/rfi_band/rfi_band.lef"
+gds = "build/rfi_band/final.gds"
+lib = { slow = "build/rfi_band/rfi_band_slow.lib", typical = "build/rfi_band/rfi_band_typ.lib", fast = "build/rfi_band/rfi_band_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moraine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moraine.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/moraine.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties the top's chain outputs low"
