@@ -1,0 +1,15 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis: words are top, output folder, SDC and RTL files
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout: one OpenROAD Tcl script a call
+LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# Equivalence: level, netlist without scan outputs, synthesis stages, work folder, RTL files
+EQUIVALENCE = sh tools/equivalence.sh
