@@ -42,3 +42,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the top's chain outputs low"
+
+# Budgets that the specification leaves to the design: scan ports outside shift mode, and the
+# functional ports while the tester drives clk at the shift rate
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "smp*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pblank*"
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rng_in_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rng_out_*"
+modes = ["shift"]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

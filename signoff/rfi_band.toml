@@ -113,7 +113,17 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "*"
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -1,0 +1,68 @@
+# Partition back end: clock tree, routing, finish, stream and views
+
+BACKEND_SHARED := $(FLOW_SHARED) flow/rfi_band/scenes.tcl constraints/rfi_band.sdc
+PARTITION_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+    $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+PARTITION_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+PYTHON_EXE ?= python3
+ROUTED_VIEWS := $(BUILD)/rfi_band/routed/rfi_band.lef $(foreach corner,slow typ fast,$(BUILD)/rfi_band/routed/rfi_band_$(corner).lib)
+
+.PHONY: cts route finish gds views-routed-rfi_band backend-rfi_band
+
+# Clock tree
+$(BUILD)/rfi_band/stamps/cts: $(BUILD)/rfi_band/6_detail_place.odb FORCE
+	$(call stamp,$(BUILD)/rfi_band/stamps/cts,$(BUILD)/rfi_band/6_detail_place.odb $(BACKEND_SHARED) flow/rfi_band/cts.tcl)
+
+$(BUILD)/rfi_band/7_cts.odb: $(BUILD)/rfi_band/stamps/cts
+	@echo "clock tree: rfi_band"
+	$(call layout_stage,rfi_band,flow/rfi_band/cts.tcl,$(BUILD)/rfi_band/7_cts.log)
+
+# Global and detailed routing
+$(BUILD)/rfi_band/stamps/route: $(BUILD)/rfi_band/7_cts.odb FORCE
+	$(call stamp,$(BUILD)/rfi_band/stamps/route,$(BUILD)/rfi_band/7_cts.odb $(BACKEND_SHARED) flow/rfi_band/route.tcl)
+
+$(BUILD)/rfi_band/8_global_route.odb $(BUILD)/rfi_band/9_detail_route.odb &: $(BUILD)/rfi_band/stamps/route
+	@echo "routing: rfi_band"
+	$(call layout_stage,rfi_band,flow/rfi_band/route.tcl,$(BUILD)/rfi_band/8_route.log)
+
+# Fill, final database, DEF and netlist
+$(BUILD)/rfi_band/stamps/finish: $(BUILD)/rfi_band/9_detail_route.odb FORCE
+	$(call stamp,$(BUILD)/rfi_band/stamps/finish,$(BUILD)/rfi_band/9_detail_route.odb $(BACKEND_SHARED) flow/rfi_band/finish.tcl)
+
+$(BUILD)/rfi_band/final.odb $(BUILD)/rfi_band/final.def $(BUILD)/rfi_band/final.v &: $(BUILD)/rfi_band/stamps/finish
+	@echo "finish: rfi_band"
+	$(call layout_stage,rfi_band,flow/rfi_band/finish.tcl,$(BUILD)/rfi_band/10_finish.log)
+
+# Stream the layout with the kit's cells and SRAMs
+$(BUILD)/rfi_band/stamps/gds: $(BUILD)/rfi_band/final.def FORCE
+	$(call stamp,$(BUILD)/rfi_band/stamps/gds,$(BUILD)/rfi_band/final.def flow/gds_merge.py)
+
+$(BUILD)/rfi_band/final.gds: $(BUILD)/rfi_band/stamps/gds
+	@echo "stream: rfi_band"
+	$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/rfi_band/final.def --top rfi_band \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(PARTITION_LEFS)) \
+	    $(addprefix --gds ,$(PARTITION_GDS)) --out $@ > $(BUILD)/rfi_band/11_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/rfi_band/11_gds.log; exit 1; }
+
+# Write the views from the routed database, one corner a session
+# The views script reads the placed stage by name, so it runs in a folder where that name is the final database.
+$(BUILD)/rfi_band/stamps/routed_views: $(BUILD)/rfi_band/final.odb FORCE
+	$(call stamp,$(BUILD)/rfi_band/stamps/routed_views,$(BUILD)/rfi_band/final.odb $(BACKEND_SHARED) flow/rfi_band/views.tcl flow/rfi_band/routed_views.tcl)
+
+$(ROUTED_VIEWS) &: $(BUILD)/rfi_band/stamps/routed_views
+	@echo "routed views: rfi_band"
+	@mkdir -p $(BUILD)/rfi_band/routed
+	ln -sf ../final.odb $(BUILD)/rfi_band/routed/6_detail_place.odb
+	for corner in slow typ fast; do \
+	    CORNER=$$corner LEVEL=rfi_band BUILD_DIR=$(BUILD)/rfi_band/routed $(LAYOUT) flow/rfi_band/routed_views.tcl \
+	        > $(BUILD)/rfi_band/routed/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/rfi_band/routed/views_$$corner.log; exit 1; }; \
+	done
+
+views-routed-rfi_band: $(ROUTED_VIEWS)
+
+cts: $(BUILD)/rfi_band/7_cts.odb
+route: $(BUILD)/rfi_band/9_detail_route.odb
+finish: $(BUILD)/rfi_band/final.gds
+gds: $(BUILD)/rfi_band/final.gds
+backend-rfi_band: finish views-rfi_band

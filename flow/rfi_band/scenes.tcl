@@ -1,0 +1,67 @@
+# Back-end timing scenes
+
+# Read the fast corner beside the slow one
+# Sign-off times setup and hold at both corners in every mode, so repairs see the functional mode at both
+# corners and the shift mode at both. BIST mode has the functional constraints and needs no scene.
+set fast_libraries [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libraries $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+foreach library $fast_libraries {
+    read_liberty $library
+}
+
+# Name the libraries of each corner
+proc corner_libraries {pattern} {
+    lmap library [get_libs $pattern] {get_name $library}
+}
+
+# Read the constraints of each mode and define the scenes
+# Call again after the clock tree, so that the port budgets follow the registers' mean arrival.
+proc read_scenes {} {
+    foreach mode {shift func} {
+        set ::env(SIGNOFF_MODE) $mode
+        set_mode $mode
+        read_level_sdc
+    }
+    if {[llength [sta::scenes]] < 4} {
+        set slow [corner_libraries *slow_1p08V_125C]
+        set fast [concat [corner_libraries *fast_1p32V_m40C] [corner_libraries *fast_1p32V_m55C]]
+        define_scene func_slow -mode func -liberty $slow
+        define_scene func_fast -mode func -liberty $fast
+        define_scene shift_slow -mode shift -liberty $slow
+        define_scene shift_fast -mode shift -liberty $fast
+        set_mode func
+    }
+}
+
+# Load a stage in every scene
+proc load_scenes {name} {
+    read_db $::build_dir/$name.odb
+    read_scenes
+}
+
+# Report the worst slacks of each scene
+proc report_scenes {stage} {
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        puts [format "%s %-10s setup wns %8.3f tns %9.3f   hold wns %8.3f tns %9.3f" $stage $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+}
+
+# Ask more hold margin at the SRAMs' clock pins
+# Their hold times are large and move most with extraction. Repair keeps 0.05 ns everywhere, and the
+# raised uncertainty at these pins makes that 0.1 ns at the SRAM inputs.
+proc widen_macro_hold {} {
+    set clock_pins {}
+    foreach master $::sram_masters {
+        foreach inst [find_macros $master] {
+            lappend clock_pins {*}[get_pins -quiet [$inst getName]/*CLK]
+        }
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        set_clock_uncertainty -hold 0.10 $clock_pins
+    }
+}
