@@ -66,3 +66,71 @@ route: $(BUILD)/rfi_band/9_detail_route.odb
 finish: $(BUILD)/rfi_band/final.gds
 gds: $(BUILD)/rfi_band/final.gds
 backend-rfi_band: finish views-rfi_band
+
+# Top back end: clock tree, routing, finish and stream
+# The top reads the partition's routed abstract and timing views, whose clock insertion delay the top's
+# tree is balanced against.
+
+TOP_BACKEND_SHARED := $(FLOW_SHARED) flow/moraine/scenes.tcl constraints/moraine.sdc
+TOP_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/rfi_band/routed/rfi_band.lef
+
+.PHONY: cts-moraine route-moraine finish-moraine gds-moraine picture-routed-moraine backend-moraine
+
+# Run a back-end stage of the top on the partition's routed views
+# Words: script, log.
+define top_stage
+	LEVEL=moraine BUILD_DIR=$(BUILD)/moraine PARTITION_LEF=$(abspath $(BUILD)/rfi_band/routed/rfi_band.lef) \
+	    PARTITION_LIB=$(abspath $(BUILD)/rfi_band/routed/rfi_band_slow.lib) \
+	    $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Clock tree
+$(BUILD)/moraine/stamps/cts: $(BUILD)/moraine/6_detail_place.odb $(ROUTED_VIEWS) FORCE
+	$(call stamp,$(BUILD)/moraine/stamps/cts,$(BUILD)/moraine/6_detail_place.odb $(ROUTED_VIEWS) $(TOP_BACKEND_SHARED) flow/moraine/cts.tcl)
+
+$(BUILD)/moraine/7_cts.odb: $(BUILD)/moraine/stamps/cts
+	@echo "clock tree: moraine"
+	$(call top_stage,flow/moraine/cts.tcl,$(BUILD)/moraine/7_cts.log)
+
+# Global and detailed routing
+$(BUILD)/moraine/stamps/route: $(BUILD)/moraine/7_cts.odb FORCE
+	$(call stamp,$(BUILD)/moraine/stamps/route,$(BUILD)/moraine/7_cts.odb $(TOP_BACKEND_SHARED) flow/moraine/route.tcl)
+
+$(BUILD)/moraine/8_global_route.odb $(BUILD)/moraine/9_detail_route.odb &: $(BUILD)/moraine/stamps/route
+	@echo "routing: moraine"
+	$(call top_stage,flow/moraine/route.tcl,$(BUILD)/moraine/8_route.log)
+
+# Fill, final database, DEF and netlist
+$(BUILD)/moraine/stamps/finish: $(BUILD)/moraine/9_detail_route.odb FORCE
+	$(call stamp,$(BUILD)/moraine/stamps/finish,$(BUILD)/moraine/9_detail_route.odb $(TOP_BACKEND_SHARED) flow/moraine/finish.tcl)
+
+$(BUILD)/moraine/final.odb $(BUILD)/moraine/final.def $(BUILD)/moraine/final.v &: $(BUILD)/moraine/stamps/finish
+	@echo "finish: moraine"
+	$(call top_stage,flow/moraine/finish.tcl,$(BUILD)/moraine/10_finish.log)
+
+# Stream the top with the kit's cells, its SRAMs and the partition's own stream
+$(BUILD)/moraine/stamps/gds: $(BUILD)/moraine/final.def $(BUILD)/rfi_band/final.gds FORCE
+	$(call stamp,$(BUILD)/moraine/stamps/gds,$(BUILD)/moraine/final.def $(BUILD)/rfi_band/final.gds $(BUILD)/rfi_band/routed/rfi_band.lef flow/gds_merge_top.py)
+
+$(BUILD)/moraine/final.gds: $(BUILD)/moraine/stamps/gds
+	@echo "stream: moraine"
+	$(PYTHON_EXE) flow/gds_merge_top.py --def $(BUILD)/moraine/final.def --top moraine \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(addprefix --lef ,$(TOP_LEFS)) \
+	    $(addprefix --gds ,$(TOP_GDS)) --block rfi_band=$(BUILD)/rfi_band/final.gds --out $@ \
+	    > $(BUILD)/moraine/11_gds.log 2>&1 || { tail -20 $(BUILD)/moraine/11_gds.log; exit 1; }
+
+# Picture of the routed top
+runs/moraine_routed.png: $(BUILD)/moraine/final.def flow/picture.tcl
+	LEVEL=moraine DEF=$(BUILD)/moraine/final.def IMAGE=$@ PARTITION_LEF=$(abspath $(BUILD)/rfi_band/routed/rfi_band.lef) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(BUILD)/moraine/picture_routed.log 2>&1 || { tail -20 $(BUILD)/moraine/picture_routed.log; exit 1; }
+
+cts-moraine: $(BUILD)/moraine/7_cts.odb
+route-moraine: $(BUILD)/moraine/9_detail_route.odb
+finish-moraine: $(BUILD)/moraine/final.odb
+gds-moraine: $(BUILD)/moraine/final.gds
+picture-routed-moraine: runs/moraine_routed.png
+backend-moraine: gds-moraine

@@ -64,9 +64,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Draw Metal5 straps over the spine's logic
-# As in the partition, they sit in a grid of their own, centred on a rail of their own net.
+# As in the partition, they sit in a grid of their own, each midway between two rails, so that their
+# TopVia1 cuts keep 0.42 um from the rails' via stacks.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 37.8 -offset 14.02
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 37.8 -offset 13.23
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Cross the SRAMs' Metal4 supply pins with Metal5

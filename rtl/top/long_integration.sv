@@ -20,16 +20,16 @@ module long_integration (
     input  logic [3:0][25:0] rei_power,
     input  logic [3:0]       rei_flag,
 
-    input  logic [1:0]       record_open,
+    input  logic [3:0]       record_open,
     input  logic             half_free,
     output logic             open_valid,
-    output logic             open_parity,
+    output logic [1:0]       open_tag,
 
     output logic             handover_valid,
     output logic [1:0]       handover_band,
     output logic [5:0]       handover_chan,
     output logic             handover_pol,
-    output logic             handover_parity,
+    output logic [1:0]       handover_tag,
     output logic [47:0]      handover_sum,
     output logic [15:0]      handover_count,
 
@@ -53,7 +53,7 @@ module long_integration (
 
     // Per-band state
     logic [3:0][7:0]  position;
-    logic [3:0]       record_parity;
+    logic [3:0][1:0]  record_tag;
     logic [3:0]       slot_seen;
     logic [3:0][7:0]  seen_slot;
 
@@ -94,7 +94,7 @@ module long_integration (
     logic [1:0]       early_band;
     logic [5:0]       early_chan;
     logic             early_pol;
-    logic             early_parity;
+    logic [1:0]       early_tag;
     logic [25:0]      early_power;
     logic             early_add;
     logic             late_valid;
@@ -102,7 +102,7 @@ module long_integration (
     logic [1:0]       late_band;
     logic [5:0]       late_chan;
     logic             late_pol;
-    logic             late_parity;
+    logic [1:0]       late_tag;
     logic [25:0]      late_power;
     logic             late_add;
     logic [47:0]      total_sum;
@@ -144,7 +144,7 @@ module long_integration (
             at_last[b] = (position[b] == last_position);
             at_first[b] = (position[b] == 8'd0);
             first_handover[b] = at_last[b] && (word_chan[b] == 6'd0) && !word_pol[b];
-            held[b] = !running && first_handover[b] && !record_open[record_parity[b]] && !half_free;
+            held[b] = !running && first_handover[b] && !record_open[record_tag[b]] && !half_free;
         end
     end
 
@@ -213,19 +213,19 @@ module long_integration (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position <= '0;
-            record_parity <= '0;
+            record_tag <= '0;
             slot_seen <= '0;
             seen_slot <= '0;
         end else if (run_start) begin
             position <= '0;
-            record_parity <= '0;
+            record_tag <= '0;
             slot_seen <= '0;
         end else if (take && take_end) begin
             slot_seen[take_band] <= 1'b1;
             seen_slot[take_band] <= word_slot[take_band];
             if (at_last[take_band] || direct) begin
                 position[take_band] <= 8'd0;
-                record_parity[take_band] <= !record_parity[take_band];
+                record_tag[take_band] <= record_tag[take_band] + 2'd1;
             end else begin
                 position[take_band] <= position[take_band] + 8'd1;
             end
@@ -236,10 +236,10 @@ module long_integration (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_valid <= 1'b0;
-            open_parity <= 1'b0;
+            open_tag <= 2'd0;
         end else begin
             open_valid <= take && (at_last[take_band] || direct) && (take_chan == 6'd0) && !take_pol;
-            open_parity <= record_parity[take_band];
+            open_tag <= record_tag[take_band];
         end
     end
 
@@ -262,14 +262,14 @@ module long_integration (
             early_band <= take_band;
             early_chan <= take_chan;
             early_pol <= take_pol;
-            early_parity <= record_parity[take_band];
+            early_tag <= record_tag[take_band];
             early_power <= take_power;
             early_add <= take_add;
             late_kind <= early_kind;
             late_band <= early_band;
             late_chan <= early_chan;
             late_pol <= early_pol;
-            late_parity <= early_parity;
+            late_tag <= early_tag;
             late_power <= early_power;
             late_add <= early_add;
         end
@@ -342,14 +342,14 @@ module long_integration (
             handover_band <= take_band;
             handover_chan <= take_chan;
             handover_pol <= take_pol;
-            handover_parity <= record_parity[take_band];
+            handover_tag <= record_tag[take_band];
             handover_sum <= {22'd0, take_power};
             handover_count <= {15'd0, take_add};
         end else if (late_valid && !grant_phase) begin
             handover_band <= late_band;
             handover_chan <= late_chan;
             handover_pol <= late_pol;
-            handover_parity <= late_parity;
+            handover_tag <= late_tag;
             handover_sum <= total_sum;
             handover_count <= total_count;
         end

@@ -11,15 +11,15 @@ module result_buffer (
     output logic        busy,
 
     input  logic        open_valid,
-    input  logic        open_parity,
-    output logic [1:0]  record_open,
+    input  logic [1:0]  open_tag,
+    output logic [3:0]  record_open,
     output logic        half_free,
 
     input  logic        handover_valid,
     input  logic [1:0]  handover_band,
     input  logic [5:0]  handover_chan,
     input  logic        handover_pol,
-    input  logic        handover_parity,
+    input  logic [1:0]  handover_tag,
     input  logic [47:0] handover_sum,
     input  logic [15:0] handover_count,
 
@@ -37,10 +37,11 @@ module result_buffer (
     output logic [63:0] result_read_data
 );
 
-    // Records in flight, indexed by record parity
-    logic [1:0]       record_dropped_flag;
-    logic [1:0]       record_half;
-    logic [1:0][3:0]  record_bands;
+    // Records in flight, indexed by record number modulo 4
+    // Bands with different widening leave slots up to three records apart, so two tags would alias.
+    logic [3:0]       record_dropped_flag;
+    logic [3:0]       record_half;
+    logic [3:0][3:0]  record_bands;
 
     // Halves
     logic [1:0]       half_empty;
@@ -57,7 +58,7 @@ module result_buffer (
     logic [1:0]       scaled_band;
     logic [5:0]       scaled_chan;
     logic             scaled_pol;
-    logic             scaled_parity;
+    logic [1:0]       scaled_tag;
     logic [31:0]      scaled_word;
     logic             scaled_end;
     logic             scaled_write;
@@ -116,15 +117,15 @@ module result_buffer (
         scaled_band <= handover_band;
         scaled_chan <= handover_chan;
         scaled_pol <= handover_pol;
-        scaled_parity <= handover_parity;
+        scaled_tag <= handover_tag;
     end
 
     // Look the record up a cycle after its handover, so that an open in that cycle is seen
-    assign scaled_write = scaled_valid && record_open[scaled_parity] && !record_dropped_flag[scaled_parity];
+    assign scaled_write = scaled_valid && record_open[scaled_tag] && !record_dropped_flag[scaled_tag];
     assign scaled_end = scaled_valid && (scaled_chan == 6'd63) && scaled_pol;
-    assign bands_after = record_bands[scaled_parity] | (4'd1 << scaled_band);
-    assign record_complete = scaled_end && record_open[scaled_parity] && ((bands_after & band_enable) == band_enable);
-    assign complete_half = record_half[scaled_parity];
+    assign bands_after = record_bands[scaled_tag] | (4'd1 << scaled_band);
+    assign record_complete = scaled_end && record_open[scaled_tag] && ((bands_after & band_enable) == band_enable);
+    assign complete_half = record_half[scaled_tag];
 
     // Track records and halves
     // Opening takes an empty half and completion or a sent record changes another, so one block
@@ -150,26 +151,26 @@ module result_buffer (
             end else begin
 
                 // Open a record at its first handover
-                if (open_valid && !record_open[open_parity]) begin
-                    record_open[open_parity] <= 1'b1;
-                    record_bands[open_parity] <= '0;
+                if (open_valid && !record_open[open_tag]) begin
+                    record_open[open_tag] <= 1'b1;
+                    record_bands[open_tag] <= '0;
                     if (half_free) begin
-                        record_dropped_flag[open_parity] <= 1'b0;
-                        record_half[open_parity] <= free_half;
+                        record_dropped_flag[open_tag] <= 1'b0;
+                        record_half[open_tag] <= free_half;
                         half_empty[free_half] <= 1'b0;
                     end else begin
-                        record_dropped_flag[open_parity] <= 1'b1;
+                        record_dropped_flag[open_tag] <= 1'b1;
                         record_dropped <= 1'b1;
                     end
                 end
 
                 // Mark the band's last handover and close a complete record
-                if (scaled_end && record_open[scaled_parity]) begin
-                    record_bands[scaled_parity] <= bands_after;
+                if (scaled_end && record_open[scaled_tag]) begin
+                    record_bands[scaled_tag] <= bands_after;
                 end
                 if (record_complete) begin
-                    record_open[scaled_parity] <= 1'b0;
-                    if (!record_dropped_flag[scaled_parity]) begin
+                    record_open[scaled_tag] <= 1'b0;
+                    if (!record_dropped_flag[scaled_tag]) begin
                         half_full[complete_half] <= 1'b1;
                         half_bands[complete_half] <= band_enable;
                         if (!half_full[!complete_half]) begin
@@ -240,7 +241,7 @@ module result_buffer (
 
     always_ff @(posedge clk) begin
         if (scaled_write) begin
-            memory_address <= {record_half[scaled_parity], scaled_band, scaled_chan};
+            memory_address <= {record_half[scaled_tag], scaled_band, scaled_chan};
         end else begin
             memory_address <= {send_half, send_word};
         end

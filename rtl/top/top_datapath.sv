@@ -61,15 +61,15 @@ module top_datapath (
     logic [3:0]       lane_take;
     logic [3:0]       lane_shift;
 
-    logic [1:0]       record_open;
+    logic [3:0]       record_open;
     logic             half_free;
     logic             open_valid;
-    logic             open_parity;
+    logic [1:0]       open_tag;
     logic             handover_valid;
     logic [1:0]       handover_band;
     logic [5:0]       handover_chan;
     logic             handover_pol;
-    logic             handover_parity;
+    logic [1:0]       handover_tag;
     logic [47:0]      handover_sum;
     logic [15:0]      handover_count;
 
@@ -142,12 +142,12 @@ module top_datapath (
         .record_open        (record_open),
         .half_free          (half_free),
         .open_valid         (open_valid),
-        .open_parity        (open_parity),
+        .open_tag        (open_tag),
         .handover_valid     (handover_valid),
         .handover_band      (handover_band),
         .handover_chan      (handover_chan),
         .handover_pol       (handover_pol),
-        .handover_parity    (handover_parity),
+        .handover_tag    (handover_tag),
         .handover_sum       (handover_sum),
         .handover_count     (handover_count),
         .bist_enable        (bist_enable),
@@ -170,14 +170,14 @@ module top_datapath (
         .record_dropped     (record_dropped),
         .busy               (result_busy),
         .open_valid         (open_valid),
-        .open_parity        (open_parity),
+        .open_tag        (open_tag),
         .record_open        (record_open),
         .half_free          (half_free),
         .handover_valid     (handover_valid),
         .handover_band      (handover_band),
         .handover_chan      (handover_chan),
         .handover_pol       (handover_pol),
-        .handover_parity    (handover_parity),
+        .handover_tag    (handover_tag),
         .handover_sum       (handover_sum),
         .handover_count     (handover_count),
         .res_valid          (res_valid),
