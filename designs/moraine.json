@@ -68,12 +68,13 @@
   "bench": {
     "top": "moraine_tb",
     "files": [
-      "tb/sram_fault_pkg.sv",
       "model/moraine_model_pkg.sv",
       "tb/moraine_tb_pkg.sv",
+      "tb/ring_if.sv",
+      "tb/tap_if.sv",
+      "tb/ring_driver_pkg.sv",
+      "tb/tap_driver_pkg.sv",
       "tb/sample_source.sv",
-      "tb/ring_master.sv",
-      "tb/tap_master.sv",
       "tb/result_sink.sv",
       "tb/moraine_tb.sv"
     ],
@@ -81,7 +82,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload",
+      "+test=records +L=1",
+      "+test=records +L=3",
+      "+test=stop",
+      "+test=bands",
+      "+test=config",
+      "+test=bist",
+      "+test=bist +sram_fault=9",
+      "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets_bist +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=backpressure"
     ],
     "timescale": "1ns/1ps"
   },

@@ -46,12 +46,13 @@
       "rtl/top/tap.sv",
       "rtl/top/top_bist.sv",
       "rtl/top/top_datapath.sv",
-      "tb/sram_fault_pkg.sv",
       "model/moraine_model_pkg.sv",
       "tb/moraine_tb_pkg.sv",
+      "tb/ring_if.sv",
+      "tb/tap_if.sv",
+      "tb/ring_driver_pkg.sv",
+      "tb/tap_driver_pkg.sv",
       "tb/sample_source.sv",
-      "tb/ring_master.sv",
-      "tb/tap_master.sv",
       "tb/result_sink.sv",
       "tb/moraine_tb.sv"
     ],
@@ -60,7 +61,17 @@
     "seconds": 40,
     "instance": "dut.u_band0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload",
+      "+test=records +L=1",
+      "+test=records +L=3",
+      "+test=stop",
+      "+test=bands",
+      "+test=config",
+      "+test=bist",
+      "+test=bist +sram_fault=9",
+      "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets_bist +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=backpressure"
     ],
     "timescale": "1ns/1ps"
   },
@@ -68,7 +79,8 @@
   "model": "model/moraine_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

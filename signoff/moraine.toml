@@ -1,29 +1,32 @@
 include = "signoff/moraine.limits.toml"
 design = "designs/moraine.json"
+
+[vars]
+build = "build"
 patience = 3
 
 [files]
-synth = "build/moraine/synth/moraine.v"
-def = "build/moraine/final.def"
-gds = "build/moraine/final.gds"
+synth = "$build/moraine/synth/moraine.v"
+def = "$build/moraine/final.def"
+gds = "$build/moraine/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "rfi_band"
-lef = "build/rfi_band/rfi_band.lef"
-gds = "build/rfi_band/final.gds"
-lib = { slow = "build/rfi_band/rfi_band_slow.lib", typical = "build/rfi_band/rfi_band_typ.lib", fast = "build/rfi_band/rfi_band_fast.lib" }
+lef = "$build/rfi_band/rfi_band.lef"
+gds = "$build/rfi_band/final.gds"
+lib = { slow = "$build/rfi_band/rfi_band_slow.lib", typical = "$build/rfi_band/rfi_band_typ.lib", fast = "$build/rfi_band/rfi_band_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -88,3 +91,7 @@ modes = ["shift"]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[power]
+sources.VDD = [["TopMetal2", 503.28, 2422.26], ["TopMetal2", 1509.84, 2422.26], ["TopMetal2", 2516.40, 2422.26], ["TopMetal2", 754.92, 95.90], ["TopMetal2", 2264.76, 95.90]]
+sources.VSS = [["TopMetal2", 503.28, 2361.04], ["TopMetal2", 1509.84, 2361.04], ["TopMetal2", 2516.40, 2361.04], ["TopMetal2", 754.92, 34.68], ["TopMetal2", 2264.76, 34.68]]

@@ -1,23 +1,26 @@
 include = "signoff/rfi_band.limits.toml"
 design = "designs/rfi_band.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/rfi_band/synth/rfi_band.v"
-def = "build/rfi_band/final.def"
-gds = "build/rfi_band/final.gds"
+synth = "$build/rfi_band/synth/rfi_band.v"
+def = "$build/rfi_band/final.def"
+gds = "$build/rfi_band/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # The top's macro, met by the top-level bench in which the partition is tested
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"

@@ -55,14 +55,15 @@ module sram_1p_512x64 (
     end
 
     // Check no access one cycle around a BIST enable change
-    // A core reset drops the BIST enable at once, so the check rests while it lasts.
+    // A core reset drops the BIST enable at once, so the check rests while it lasts and for two cycles
+    // after, until the sampled history is real.
     property quiet_at_bist_change;
-        @(posedge clk) disable iff (!rst_n) (bist_enable != $past(bist_enable)) |-> !$past(any_enable) && !any_enable;
+        @(posedge clk) disable iff (!rst_n) ($past(rst_n) && $past(rst_n, 2) && (bist_enable != $past(bist_enable))) |-> !$past(any_enable) && !any_enable;
     endproperty
     assert property (quiet_at_bist_change);
 
     property quiet_after_bist_change;
-        @(posedge clk) disable iff (!rst_n) ($past(bist_enable) != $past(bist_enable, 2)) |-> !any_enable;
+        @(posedge clk) disable iff (!rst_n) ($past(rst_n, 2) && $past(rst_n, 3) && ($past(bist_enable) != $past(bist_enable, 2))) |-> !any_enable;
     endproperty
     assert property (quiet_after_bist_change);
 

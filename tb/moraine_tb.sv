@@ -1,0 +1,1119 @@
+// Moraine-RFI testbench
+`timescale 1ns/1ps
+module moraine_tb;
+    import moraine_model_pkg::*;
+
+    // Clocks
+    real period_ns;
+    logic clk;
+    logic rng_clk;
+    logic tck;
+
+    initial begin
+        period_ns = 8.68;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk = 1'b0;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        rng_clk = 1'b0;
+        #3.1;
+        forever #20 rng_clk = ~rng_clk;
+    end
+
+    initial begin
+        tck = 1'b0;
+        #7.3;
+        forever #25 tck = ~tck;
+    end
+
+    // Pins
+    logic        rst_n;
+    logic        rng_rst_n;
+    logic        trst_n;
+    logic [3:0]  smp_valid;
+    logic [3:0]  smp_first;
+    logic [15:0] smp_data [4];
+    logic [3:0]  pblank;
+    logic        res_valid;
+    logic        res_ready;
+    logic [63:0] res_data;
+    logic        res_last;
+    logic        rng_in_valid;
+    logic [7:0]  rng_in_data;
+    logic        rng_out_valid;
+    logic [7:0]  rng_out_data;
+    logic        tms;
+    logic        tdi;
+    logic        tdo;
+    logic [20:0] scan_out;
+    longint      cycle;
+
+    moraine dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .smp0_valid    (smp_valid[0]),
+        .smp0_first    (smp_first[0]),
+        .smp0_data     (smp_data[0]),
+        .smp1_valid    (smp_valid[1]),
+        .smp1_first    (smp_first[1]),
+        .smp1_data     (smp_data[1]),
+        .smp2_valid    (smp_valid[2]),
+        .smp2_first    (smp_first[2]),
+        .smp2_data     (smp_data[2]),
+        .smp3_valid    (smp_valid[3]),
+        .smp3_first    (smp_first[3]),
+        .smp3_data     (smp_data[3]),
+        .pblank        (pblank),
+        .res_valid     (res_valid),
+        .res_ready     (res_ready),
+        .res_data      (res_data),
+        .res_last      (res_last),
+        .rng_clk       (rng_clk),
+        .rng_rst_n     (rng_rst_n),
+        .rng_in_valid  (rng_in_valid),
+        .rng_in_data   (rng_in_data),
+        .rng_out_valid (rng_out_valid),
+        .rng_out_data  (rng_out_data),
+        .tck           (tck),
+        .trst_n        (trst_n),
+        .tms           (tms),
+        .tdi           (tdi),
+        .tdo           (tdo),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (21'd0),
+        .scan_out      (scan_out)
+    );
+
+    sample_source source (
+        .clk   (clk),
+        .valid (smp_valid),
+        .first (smp_first),
+        .data  (smp_data)
+    );
+
+    result_sink sink (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .res_valid (res_valid),
+        .res_data  (res_data),
+        .res_last  (res_last),
+        .res_ready (res_ready)
+    );
+
+    ring_if ring_pins (
+        .rng_clk    (rng_clk),
+        .rng_rst_n  (rng_rst_n),
+        .core_cycle (cycle)
+    );
+    assign rng_in_valid = ring_pins.in_valid;
+    assign rng_in_data = ring_pins.in_data;
+    assign ring_pins.out_valid = rng_out_valid;
+    assign ring_pins.out_data = rng_out_data;
+
+    tap_if tap_pins (
+        .tck    (tck),
+        .trst_n (trst_n)
+    );
+    assign tms = tap_pins.tms;
+    assign tdi = tap_pins.tdi;
+    assign tap_pins.tdo = tdo;
+
+    // Bench state
+    ring_driver_pkg::ring_driver ring;
+    tap_driver_pkg::tap_driver tap;
+    ring_driver_pkg::register_port regs;
+    moraine_model model;
+    result_record expected[$];
+    int matched;
+    int last_matched_index;
+    int dropped_seen;
+    longint blank_check_from;
+    int reset_cycles;
+    realtime reset_start_time;
+    realtime reset_end_time;
+    longint blank_pending [4][$];
+    longint blank_latency_worst;
+    longint blank_events;
+    bit measure_latency;
+    string test;
+    longint unsigned seed;
+    longint max_ns;
+
+    initial begin
+        cycle = 0;
+        reset_cycles = 0;
+        matched = 0;
+        dropped_seen = 0;
+        blank_check_from = 1 << 30;
+        blank_latency_worst = 0;
+        blank_events = 0;
+        measure_latency = 0;
+        sram_fault_pkg::enable_check = 0;
+
+        rst_n = 1'b0;
+        rng_rst_n = 1'b0;
+        trst_n = 1'b0;
+    end
+
+    // Watchdog
+    initial begin
+        max_ns = 6_000_000;
+        void'($value$plusargs("max_ns=%d", max_ns));
+        #(max_ns * 1.0);
+        fail($sformatf("watchdog: test %s still running after %0d ns", test, max_ns));
+        $finish;
+    end
+
+    // Check pulse blank and feed the model with what the partitions capture at this edge
+    always @(posedge clk) begin
+        bit expected_blank;
+        longint latency;
+        cycle++;
+        reset_cycles = rst_n ? 0 : reset_cycles + 1;
+        if (model.run != null && !model.run.finished()) model.run.clock(cycle, smp_valid, smp_first, smp_data);
+        for (int b = 0; b < 4; b++) begin
+            expected_blank = model.blank[b].clock(smp_valid[b], smp_data[b]);
+            if (!rst_n) begin
+                model.blank[b].clear();
+                blank_pending[b].delete();
+                if (reset_cycles > 2 && pblank[b] !== 1'b0) fail($sformatf("pblank[%0d] high while rst_n is low", b));
+            end else if (cycle >= blank_check_from) begin
+                if (pblank[b] !== expected_blank) begin
+                    fail($sformatf("cycle %0d: pblank[%0d] is %b, expected %b", cycle, b, pblank[b], expected_blank));
+                end
+                // Edges from the launch of an over-threshold sample to pblank captured high
+                if (measure_latency && smp_valid[b] && slot_tracker::sample_power(smp_data[b]) > longint'(model.blank[b].threshold)) begin
+                    blank_pending[b].push_back(cycle - 1);
+                end
+                if (pblank[b] === 1'b1) begin
+                    while (blank_pending[b].size() > 0 && blank_pending[b][0] < cycle) begin
+                        latency = cycle - blank_pending[b].pop_front();
+                        if (latency > blank_latency_worst) blank_latency_worst = latency;
+                        blank_events++;
+                    end
+                end
+                if (blank_pending[b].size() > 0 && cycle - blank_pending[b][0] > 64) begin
+                    fail($sformatf("pblank[%0d] not raised for a sample launched at cycle %0d", b, blank_pending[b][0]));
+                    blank_pending[b].delete();
+                end
+            end
+        end
+    end
+
+    // Wait a number of core cycles
+    task automatic cycles(int n);
+        repeat (n) @(posedge clk);
+    endtask
+
+    //------------------------------------------------------------------
+    // Register access
+    //------------------------------------------------------------------
+
+    task automatic access(bit write, int target, int address, logic [31:0] data, output int status, output logic [31:0] value);
+        regs.access(write, target, address, data, status, value);
+    endtask
+
+    task automatic reg_write(int target, int address, logic [31:0] data, int expected_status = STATUS_OK);
+        regs.write(target, address, data, expected_status);
+    endtask
+
+    task automatic reg_read(int target, int address, output logic [31:0] value, input int expected_status = STATUS_OK);
+        regs.read(target, address, value, expected_status);
+    endtask
+
+    task automatic reg_expect(int target, int address, logic [31:0] expected_value, string name);
+        regs.expect_value(target, address, expected_value, name);
+    endtask
+
+    task automatic check_settings(string when);
+        regs.check_settings(when);
+    endtask
+
+    // STATUS: [0] RUNNING, [1] BUSY, [2] BIST_ACTIVE, [3] STOPPING
+    task automatic read_status(output logic [31:0] value);
+        reg_read(0, TOP_STATUS, value);
+    endtask
+
+    task automatic wait_not_busy(int limit_us = 400);
+        logic [31:0] value;
+        int waited = 0;
+        read_status(value);
+        while (value[1] === 1'b1 && waited < limit_us) begin
+            #2000;
+            waited += 3;
+            read_status(value);
+        end
+        if (value[1] !== 1'b0) fail("BUSY still set long after the stop");
+        if (value[3:0] !== 4'b0000) fail($sformatf("STATUS 0x%01h after BUSY fell", value[3:0]));
+    endtask
+
+    //------------------------------------------------------------------
+    // Resets
+    //------------------------------------------------------------------
+
+    // Hold the chosen resets low together for length_ns
+    task automatic pulse_resets(bit core, bit ring_side, bit test_side, real length_ns = 200.0);
+        if (core) begin
+            sram_fault_pkg::enable_check = 0;
+            rst_n = 1'b0;
+        end
+        if (ring_side) rng_rst_n = 1'b0;
+        if (test_side) trst_n = 1'b0;
+        if (core) begin
+            model.core_reset();
+            model.run = null;
+            source.halt();
+        end
+        reset_start_time = $realtime;
+        #(length_ns);
+        reset_end_time = $realtime;
+        if (core) rst_n = 1'b1;
+        if (ring_side) rng_rst_n = 1'b1;
+        if (test_side) trst_n = 1'b1;
+        if (core) begin
+            blank_check_from = cycle + 12;
+            fork
+                begin
+                    cycles(6);
+                    sram_fault_pkg::enable_check = 1;
+                end
+            join_none
+        end
+    endtask
+
+    // Wait for the third rising edge after a release: the synchronizer holds the domain for two
+    task automatic after_sync(bit ring_side);
+        if (ring_side) repeat (2) @(posedge rng_clk);
+        else repeat (2) @(posedge tck);
+    endtask
+
+    // Release the power-up reset briefly so that every domain clocks its synchronizers high, then reset
+    // again. A simulated asynchronous reset acts on its falling edge, so a synchronizer that starts low
+    // would never reset the logic behind it.
+    task automatic start_up();
+        sink.hold_low = 1;
+        #100;
+        rst_n = 1'b1;
+        rng_rst_n = 1'b1;
+        trst_n = 1'b1;
+        #120;
+        pulse_resets(1, 1, 1);
+        ring.armed = 1;
+        sink.armed = 1;
+        sink.hold_low = 0;
+        after_sync(1);
+        tap.reset_to_idle();
+        cycles(4);
+        if (pblank !== 4'b0) fail("pblank high after reset");
+        if (res_valid !== 1'b0) fail("res_valid high after reset");
+    endtask
+
+    //------------------------------------------------------------------
+    // Runs
+    //------------------------------------------------------------------
+
+    // Set RUN and start the sample streams so that channel 0 V of every spectrum arrives 8 to about 60
+    // cycles after each slot strobe. The strobe is not visible at the pins: it lies between the request's
+    // last byte and the response, and the model checks that both ends of that span give the same slots.
+    task automatic start_run(longint unsigned stream_seed, int pulse_rate, int tone_count, int tone_spectra = 8);
+        int status;
+        logic [31:0] value;
+        longint strobe_early;
+        longint strobe_late;
+        access(1, 0, TOP_CONTROL, 32'd1, status, value);
+        if (status != STATUS_OK) fail($sformatf("RUN refused with status %0d", status));
+        strobe_early = ring.request_end_cycle - 8;
+        strobe_late = ring.response_cycle + 16;
+        if (ring.response_cycle - ring.request_end_cycle > 90) begin
+            fail($sformatf("RUN answered %0d cycles after the request; the streams cannot be placed in the slot window",
+                           ring.response_cycle - ring.request_end_cycle));
+        end
+        model.start(strobe_early, strobe_late);
+        while (cycle < strobe_late + 6) @(posedge clk);
+        #1;
+        source.start(stream_seed, pulse_rate, tone_count, tone_spectra);
+        $display("%0t: run started, strobe between cycles %0d and %0d, streams from cycle %0d", $time, strobe_early, strobe_late, cycle + 1);
+    endtask
+
+    // Clear RUN in the middle of slot last_slot
+    task automatic stop_run(int last_slot);
+        int status;
+        logic [31:0] value;
+        longint spectra = longint'(last_slot) * model.run.settings.m + model.run.settings.m / 2;
+        while (source.grid < spectra * 128) @(posedge clk);
+        access(1, 0, TOP_CONTROL, 32'd0, status, value);
+        if (status != STATUS_OK) fail($sformatf("RUN clear refused with status %0d", status));
+        model.run.stop(ring.request_end_cycle - 8, ring.response_cycle + 8);
+        $display("%0t: RUN cleared in slot %0d", $time, model.run.last_slot);
+        read_status(value);
+        if (value[3] !== 1'b1 || value[1] !== 1'b1) fail($sformatf("STATUS 0x%01h while stopping", value[3:0]));
+    endtask
+
+    // Let the streams pass the final boundary, wait for BUSY to fall and for the records
+    task automatic finish_run(bit allow_drops = 0, int expected_dropped = -1, bit check = 1);
+        int waited_from = expected.size();
+        int wait_cycles = 0;
+        while (!model.run.finished()) @(posedge clk);
+        cycles(256);
+        source.halt();
+        wait_not_busy();
+        model.finish(expected);
+        while (sink.records.size() + dropped_seen < expected.size() && wait_cycles < 20000) begin
+            cycles(100);
+            wait_cycles += 100;
+            if (allow_drops && sink.records.size() > 0 && wait_cycles > 6000) break;
+        end
+        cycles(600);
+        if (check) begin
+            compare_records(allow_drops);
+        end else begin
+            sink.records.delete();
+            expected.delete();
+        end
+        for (int b = 0; b < 4; b++) begin
+            reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'(model.incomplete_count[b]), $sformatf("band %0d INCOMPLETE_SLOTS", b));
+            reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("band %0d LATE_SLOTS", b));
+        end
+        if (expected_dropped >= 0) reg_expect(0, TOP_DROPPED_RECORDS, 32'(expected_dropped), "DROPPED_RECORDS");
+        model.run = null;
+        $display("%0t: run finished, %0d records checked so far", $time, matched);
+    endtask
+
+    // Match received records with expected ones in order; with drops allowed, expected records may be skipped
+    task automatic compare_records(bit allow_drops);
+        result_record got;
+        int difference;
+        int skip;
+        while (sink.records.size() > 0) begin
+            got = sink.records.pop_front();
+            if (expected.size() == 0) begin
+                fail($sformatf("record received with none expected (word 0 0x%016h)", got.words[0]));
+                return;
+            end
+            difference = expected[0].first_difference(got);
+            if (difference >= 0 && allow_drops) begin
+                for (skip = 1; skip < expected.size(); skip++) begin
+                    if (expected[skip].first_difference(got) < 0) break;
+                end
+                if (skip < expected.size()) begin
+                    $display("sink: %0d record(s) dropped before record %0d", skip, expected[skip].index);
+                    repeat (skip) void'(expected.pop_front());
+                    dropped_seen += skip;
+                    difference = -1;
+                end
+            end
+            if (difference >= 0) begin
+                for (int later = 1; later < expected.size(); later++) begin
+                    if (expected[later].first_difference(got) < 0) $display("sink: the record received equals expected record %0d", expected[later].index);
+                end
+                // Name the expected record that each band's part came from
+                for (int b = 0; b < 4; b++) begin
+                    foreach (expected[r]) begin
+                        bit same = 1;
+                        for (int c = 0; c < 64; c++) if (expected[r].words[64*b + c] !== got.words[64*b + c]) same = 0;
+                        if (same) $display("sink: band %0d part of the record equals that of expected record %0d", b, expected[r].index);
+                    end
+                end
+                fail($sformatf("record %0d word %0d (band %0d channel %0d): got 0x%016h, expected 0x%016h",
+                               expected[0].index, difference, difference / 64, difference % 64,
+                               got.words[difference], expected[0].words[difference]));
+                return;
+            end
+            last_matched_index = expected[0].index;
+            void'(expected.pop_front());
+            matched++;
+        end
+        if (expected.size() > 0) begin
+            if (allow_drops) begin
+                dropped_seen += expected.size();
+                expected.delete();
+            end else begin
+                fail($sformatf("%0d expected record(s) missing, first is record %0d", expected.size(), expected[0].index));
+                expected.delete();
+            end
+        end
+    endtask
+
+    // One run from RUN to the last record
+    task automatic run_slots(int last_slot, longint unsigned stream_seed, int pulse_rate = 1200, int tone_count = 2);
+        logic [31:0] value;
+        start_run(stream_seed, pulse_rate, tone_count);
+        read_status(value);
+        if (value[3:0] !== 4'b0011) fail($sformatf("STATUS 0x%01h while running", value[3:0]));
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, "DROPPED_RECORDS after RUN");
+        stop_run(last_slot);
+        finish_run(0, 0);
+    endtask
+
+    //------------------------------------------------------------------
+    // Settings
+    //------------------------------------------------------------------
+
+    task automatic set_integration(int m, int l);
+        reg_write(0, TOP_INTEGRATION, 32'(m) | (32'(l) << 16));
+    endtask
+
+    // Thresholds that flag pulses and tones in part of the cells. Wt differs by at most one slot between
+    // bands: a record lasts from the handover of the band with the smallest Wt to that of the largest, and
+    // with L = 1 a spread of two slots needs three result halves, which drops records by design.
+    task automatic set_flagging(bit widest = 0);
+        int shift [4] = '{0, 2, 5, 9};
+        int hold [4] = '{0, 3, 7, 1};
+        int widen [4] = '{32'h0101, 32'h0001, 32'h0200, 32'h0001};
+        if (widest) widen = '{32'h0101, 32'h0002, 32'h0201, 32'h0002};
+        reg_write(0, TOP_OUTPUT_SHIFT, 32'd3);
+        reg_write(0, TOP_XPOL_RATIO, 32'd48);
+        reg_write(0, TOP_XFREQ_RATIO, 32'd40);
+        reg_write(0, TOP_XBAND_LIMIT, 32'd50);
+        reg_write(1, BAND_KURTOSIS_HIGH, 32'd14336);
+        reg_write(1, BAND_KURTOSIS_LOW, 32'd4900);
+        reg_write(1, BAND_POWER_THRESHOLD, 32'd24000);
+        reg_write(1, BAND_PULSE_THRESHOLD, 32'd12000);
+        for (int b = 0; b < 4; b++) begin
+            reg_write(4 + b, BAND_SQUARE_SHIFT, 32'(shift[b]));
+            reg_write(4 + b, BAND_BLANK_HOLD, 32'(hold[b]));
+            reg_write(4 + b, BAND_WIDEN, 32'(widen[b]));
+        end
+    endtask
+
+    //------------------------------------------------------------------
+    // BIST
+    //------------------------------------------------------------------
+
+    task automatic bist_status(output logic [20:0] value);
+        tap.bist_status(value);
+    endtask
+
+    // Start BIST, check the refusals while it runs, and wait for DONE
+    task automatic bist_run(int fault_bit);
+        logic [20:0] status;
+        logic [31:0] value;
+        int polls = 0;
+        $display("%0t: BIST start", $time);
+        tap.bist_start();
+        #3000;
+        bist_status(status);
+        if (status[2:0] !== 3'b100 || status[20:3] !== 18'd0) fail($sformatf("BIST_STATUS 0x%06h after an accepted start", status));
+        read_status(value);
+        if (value[3:0] !== 4'b0100) fail($sformatf("STATUS 0x%01h while BIST runs", value[3:0]));
+        reg_write(0, TOP_CONTROL, 32'd1, STATUS_REFUSED);
+        reg_write(0, TOP_OUTPUT_SHIFT, 32'(model.settings.output_shift));
+        tap.bist_start();
+        #2000;
+        bist_status(status);
+        if (status[2:0] !== 3'b110) fail($sformatf("BIST_STATUS 0x%06h after a start while active", status));
+        while (status[0] !== 1'b1 && polls < 200) begin
+            #20000;
+            polls++;
+            bist_status(status);
+        end
+        $display("%0t: BIST_STATUS 0x%06h", $time, status);
+        if (status[0] !== 1'b1) fail("BIST not done");
+        if (status[2] !== 1'b0) fail("BIST ACTIVE with DONE");
+        if (status[1] !== 1'b1) fail("BIST REFUSED lost before the next start");
+        if (fault_bit < 0 && status[20:3] !== 18'd0) fail($sformatf("BIST FAIL 0x%05h with no fault", status[20:3]));
+        if (fault_bit >= 0 && status[20:3] !== 18'(1 << fault_bit)) fail($sformatf("BIST FAIL 0x%05h with a fault in bit %0d", status[20:3], fault_bit));
+        read_status(value);
+        if (value[3:0] !== 4'b0000) fail($sformatf("STATUS 0x%01h after BIST", value[3:0]));
+    endtask
+
+    //------------------------------------------------------------------
+    // Tests
+    //------------------------------------------------------------------
+
+    // Full-rate noise with dense interference in all bands
+    task automatic test_workload();
+        longint first_cycle;
+        longint first_samples;
+        longint stream_cycles;
+        set_integration(16, 2);
+        set_flagging(1);
+        measure_latency = 1;
+        $display("FIGURE activity_start_ns %0d", longint'($time));
+        start_run(seed, 600, 3);
+        first_cycle = cycle;
+        first_samples = source.samples_sent;
+        stop_run(9);
+        stream_cycles = cycle - first_cycle;
+        $display("FIGURE samples_per_kcycle %0d", (source.samples_sent - first_samples) * 1000 / stream_cycles);
+        finish_run(0, 0);
+        $display("FIGURE activity_end_ns %0d", longint'($time));
+        $display("FIGURE blank_latency_cycles %0d", blank_latency_worst);
+        $display("workload: %0d blank events, %0d records", blank_events, matched);
+        if (blank_events == 0) fail("workload raised no pulse blank");
+        if (blank_latency_worst > 6) fail($sformatf("blank latency %0d edges", blank_latency_worst));
+        $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // First and last records after reset, after a stop and after BIST
+    task automatic test_records();
+        int l = 1;
+        void'($value$plusargs("L=%d", l));
+        set_integration(16, l);
+        $display("records: L = %0d after reset", l);
+        run_slots(2 * l, seed + 1, 0, 3);
+        $display("records: after a stop");
+        run_slots(2 * l, seed + 2, 0, 3);
+        bist_run(-1);
+        set_flagging();
+        $display("records: after BIST");
+        run_slots(2 * l, seed + 3, 900, 3);
+        check_settings("after the runs");
+    endtask
+
+    // Stops inside long integrations, with bands left out
+    task automatic test_stop();
+        set_flagging();
+        reg_write(0, TOP_BAND_ENABLE, 32'h7);
+        set_integration(16, 4);
+        run_slots(5, seed + 10);
+        run_slots(4, seed + 11);
+        reg_write(0, TOP_BAND_ENABLE, 32'hD);
+        set_integration(16, 2);
+        run_slots(4, seed + 12);
+        check_settings("after the stops");
+
+        // Bands that leave two slots apart keep three records in flight with L = 1, so records may drop
+        // while running, but the stop must still deliver the last one and clear BUSY
+        reg_write(0, TOP_BAND_ENABLE, 32'hF);
+        set_integration(16, 1);
+        reg_write(1, BAND_WIDEN, 32'h0);
+        reg_write(7, BAND_WIDEN, 32'h2);
+        dropped_seen = 0;
+        last_matched_index = -1;
+        start_run(seed + 13, 1200, 2);
+        stop_run(5);
+        finish_run(1, -1);
+        if (last_matched_index != 5) fail($sformatf("the record of the last slot did not arrive (last record seen %0d)", last_matched_index));
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'(dropped_seen), "DROPPED_RECORDS with a Wt spread of two slots");
+    endtask
+
+    // A late band, a silent band and a short first spectrum
+    task automatic test_bands();
+        set_flagging();
+        reg_write(0, TOP_XBAND_LIMIT, 32'd100);
+        set_integration(16, 1);
+        source.clear_scenario();
+        source.late_start[3] = 3000;
+        source.silence_from[2] = 44 * 128 + 37;
+        source.silence_to[2] = 51 * 128;
+        source.short_band = 1;
+        source.short_at = 64 * 128;
+        start_run(seed + 20, 600, 3);
+        stop_run(6);
+        finish_run(0, 0);
+        if (model.incomplete_count[0] != 0 || model.incomplete_count[1] != 1 || model.incomplete_count[2] != 2 || model.incomplete_count[3] != 2) begin
+            fail("bands: the scenario did not give the planned incomplete slots");
+        end
+        source.clear_scenario();
+        run_slots(3, seed + 21);
+    endtask
+
+    // Writes while running are refused; full reconfiguration between runs; ring addressing
+    task automatic test_config();
+        logic [31:0] value;
+        int status;
+        ring_driver_pkg::ring_byte_t out[$];
+        logic [7:0] packet[7];
+
+        // Addressing and read-only registers
+        check_settings("after reset");
+        reg_read(2, 0, value, STATUS_BAD_ADDRESS);
+        reg_read(3, 0, value, STATUS_BAD_ADDRESS);
+        reg_write(2, 0, 32'h1, STATUS_BAD_ADDRESS);
+        reg_read(1, BAND_M, value, STATUS_BAD_ADDRESS);
+        reg_read(0, 'h43, value, STATUS_BAD_ADDRESS);
+        reg_write(0, 'h83, 32'h1, STATUS_BAD_ADDRESS);
+        reg_write(4, 'hC1, 32'h1, STATUS_BAD_ADDRESS);
+        reg_expect(0, 'h20, 32'd0, "unmapped top register");
+        reg_expect(5, 'h3F, 32'd0, "unmapped band register");
+        reg_write(0, 'h21, 32'hFFFF_FFFF);
+        reg_write(0, TOP_ID, 32'h0);
+        reg_write(0, TOP_STATUS, 32'hF);
+        reg_write(0, TOP_SLOT_COUNT, 32'h55);
+        reg_write(0, TOP_DROPPED_RECORDS, 32'h55);
+        reg_write(6, BAND_INCOMPLETE_SLOTS, 32'h55);
+        check_settings("after writes to read-only registers");
+
+        // Bytes spaced by idle cycles
+        ring.gap_percent = 40;
+        set_flagging();
+        set_integration(16, 2);
+        reg_write(5, BAND_KURTOSIS_HIGH, 32'd12000);
+        reg_write(7, BAND_POWER_THRESHOLD, 32'd30000);
+        check_settings("configuration A");
+        ring.gap_percent = 0;
+
+        // Packets for other nodes pass with HOP reduced, responses unchanged
+        packet = '{8'd2, 8'h84, 8'h03, 8'h11, 8'h22, 8'h33, 8'h44};
+        ring.pass_through(packet, out);
+        check_forward(packet, out, 1);
+        packet = '{8'd0, 8'hC0, 8'h05, 8'hA1, 8'hB2, 8'hC3, 8'hD4};
+        ring.pass_through(packet, out);
+        check_forward(packet, out, 0);
+
+        // Refusals while running
+        start_run(seed + 30, 600, 3);
+        read_status(value);
+        if (value[3:0] !== 4'b0011) fail($sformatf("STATUS 0x%01h while running", value[3:0]));
+        refuse_settings();
+        reg_write(0, TOP_CONTROL, 32'd1, STATUS_REFUSED);
+        check_slot_count();
+        check_settings("after refused writes");
+        stop_run(4);
+        reg_write(0, TOP_INTEGRATION, 32'h0001_0020, STATUS_REFUSED);
+        reg_write(1, BAND_WIDEN, 32'h0, STATUS_REFUSED);
+        reg_write(0, TOP_CONTROL, 32'd1, STATUS_REFUSED);
+        reg_expect(0, TOP_CONTROL, 32'd0, "CONTROL while stopping");
+        reg_write(0, TOP_CONTROL, 32'd0);
+        finish_run(0, 0);
+
+        // Configuration B
+        reg_write(0, TOP_BAND_ENABLE, 32'hB);
+        set_integration(20, 1);
+        reg_write(0, TOP_OUTPUT_SHIFT, 32'd1);
+        reg_write(0, TOP_XPOL_RATIO, 32'd40);
+        reg_write(0, TOP_XFREQ_RATIO, 32'd36);
+        reg_write(0, TOP_XBAND_LIMIT, 32'd30);
+        for (int b = 0; b < 4; b++) begin
+            reg_write(4 + b, BAND_SQUARE_SHIFT, 32'(3 + b));
+            reg_write(4 + b, BAND_KURTOSIS_HIGH, 32'(13000 + 500 * b));
+            reg_write(4 + b, BAND_KURTOSIS_LOW, 32'(5000 - 300 * b));
+            reg_write(4 + b, BAND_POWER_THRESHOLD, 32'(28000 + 1000 * b));
+            reg_write(4 + b, BAND_PULSE_THRESHOLD, 32'(10000 + 2000 * b));
+            reg_write(4 + b, BAND_BLANK_HOLD, 32'(2 * b + 1));
+            reg_write(4 + b, BAND_WIDEN, 32'(b % 3) | (32'((b + 1) % 3) << 8));
+        end
+        check_settings("configuration B");
+        reg_expect(0, TOP_CONTROL, 32'd0, "CONTROL between runs");
+        run_slots(4, seed + 31);
+        reg_expect(0, TOP_ID, DESIGN_ID, "ID after the runs");
+    endtask
+
+    task automatic check_forward(logic [7:0] packet[7], ring_driver_pkg::ring_byte_t out[$], bit request);
+        if (out.size() != 7) begin
+            fail($sformatf("forwarded packet has %0d bytes", out.size()));
+            return;
+        end
+        for (int i = 0; i < 7; i++) begin
+            logic [7:0] want = (i == 0 && request) ? packet[0] - 8'd1 : packet[i];
+            if (out[i].value !== want) fail($sformatf("forwarded byte %0d is 0x%02h, expected 0x%02h", i, out[i].value, want));
+            if (out[i].edge_number - ring.capture_edge[i] > 2) fail($sformatf("forwarded byte %0d came %0d cycles after it arrived", i, out[i].edge_number - ring.capture_edge[i]));
+        end
+    endtask
+
+    // Every setting write is refused while BUSY and changes nothing
+    task automatic refuse_settings();
+        for (int a = TOP_BAND_ENABLE; a <= TOP_XBAND_LIMIT; a++) reg_write(0, a, model.settings.top_value(a) ^ 32'h1, STATUS_REFUSED);
+        for (int a = BAND_M; a <= BAND_WIDEN; a++) begin
+            reg_write(1, a, model.settings.band_value(0, a) ^ 32'h1, STATUS_REFUSED);
+            reg_write(4 + (a % 4), a, model.settings.band_value(a % 4, a) ^ 32'h1, STATUS_REFUSED);
+        end
+    endtask
+
+    // SLOT_COUNT lies in the slots that the read can have met
+    task automatic check_slot_count();
+        logic [31:0] value;
+        int low;
+        int high;
+        reg_read(0, TOP_SLOT_COUNT, value);
+        low = int'((ring.request_end_cycle - 8 - model.run.strobe_late) / model.run.period);
+        high = int'((ring.response_cycle - model.run.strobe_early) / model.run.period);
+        if (int'(value) < low || int'(value) > high) fail($sformatf("SLOT_COUNT %0d outside %0d to %0d", value, low, high));
+    endtask
+
+    // BIST through the test port, its refusals, and a fault when +sram_fault is given
+    task automatic test_bist();
+        logic [31:0] idcode;
+        logic [20:0] status;
+        int fault = sram_fault_pkg::selected_bit();
+
+        // TAP defaults
+        tap.reset_to_idle();
+        begin
+            logic [63:0] captured;
+            tap.scan(0, 32, 64'd0, captured);
+            if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE after Test-Logic-Reset 0x%08h", captured[31:0]));
+        end
+        tap.read_idcode(idcode);
+        if (idcode !== TAP_IDCODE) fail($sformatf("IDCODE 0x%08h", idcode));
+        tap.check_bypass();
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after reset", status));
+        if (sram_fault_pkg::macros_seen != 18) fail($sformatf("%0d SRAM models in the design, expected 18", sram_fault_pkg::macros_seen));
+
+        // Start refused while running
+        set_flagging();
+        start_run(seed + 40, 600, 3);
+        tap.bist_start();
+        #3000;
+        bist_status(status);
+        if (status !== 21'b010) fail($sformatf("BIST_STATUS 0x%06h after a start while running", status));
+        stop_run(2);
+
+        // A stuck-at cell also corrupts this run, so its records are not compared
+        finish_run(0, 0, fault < 0);
+
+        // Accepted start, refusals while active, result
+        bist_run(fault);
+
+        // Test port reset during a BIST run leaves it going
+        if (fault < 0) begin
+            tap.bist_start();
+            #4000;
+            pulse_resets(0, 0, 1);
+            after_sync(0);
+            tap.reset_to_idle();
+            bist_status(status);
+            if (status[2:0] !== 3'b100) fail($sformatf("BIST_STATUS 0x%06h after trst_n during BIST", status));
+            while (status[0] !== 1'b1) begin
+                #20000;
+                bist_status(status);
+            end
+            if (status !== 21'b001) fail($sformatf("BIST_STATUS 0x%06h after a run with trst_n", status));
+            run_slots(2, seed + 41);
+        end
+    endtask
+
+    // Back-pressure that drops records while running and none at a stop. With Wt = 0 and L = 1 the record
+    // of slot n is handed over early in slot n + 1 and streamed well before slot n + 2.
+    task automatic test_backpressure();
+        logic [31:0] value;
+        set_flagging();
+        reg_write(1, BAND_WIDEN, 32'h0100);
+        set_integration(16, 1);
+        dropped_seen = 0;
+        last_matched_index = -1;
+        start_run(seed + 50, 1200, 2);
+
+        // Hold the east stream for four slots: two records wait in the halves and the next ones drop
+        while (source.grid < 3 * 16 * 128) @(posedge clk);
+        sink.hold_low = 1;
+        while (source.grid < 7 * 16 * 128) @(posedge clk);
+        sink.hold_low = 0;
+
+        // Hold it again from just before slot 10 until well after the stop in slot 11, so that the record
+        // of slot 11 meets two full halves while stopping
+        while (source.grid < 10 * 16 * 128 - 256) @(posedge clk);
+        sink.hold_low = 1;
+        stop_run(11);
+        cycles(6000);
+        sink.hold_low = 0;
+        finish_run(1, -1);
+        reg_read(0, TOP_DROPPED_RECORDS, value);
+        $display("backpressure: %0d records dropped, DROPPED_RECORDS %0d, last record %0d", dropped_seen, value, last_matched_index);
+        if (dropped_seen == 0) fail("back-pressure dropped no record");
+        if (int'(value) != dropped_seen) fail($sformatf("DROPPED_RECORDS %0d, %0d records missing", value, dropped_seen));
+        if (last_matched_index != 11) fail($sformatf("record of the last slot lost at the stop (last record seen %0d)", last_matched_index));
+
+        // RUN clears the count
+        dropped_seen = 0;
+        run_slots(2, seed + 51);
+    endtask
+
+    //------------------------------------------------------------------
+    // Reset tests
+    //------------------------------------------------------------------
+
+    // Settings that differ from reset values, to see what a reset keeps
+    task automatic set_marks();
+        reg_write(0, TOP_BAND_ENABLE, 32'h5);
+        reg_write(0, TOP_XBAND_LIMIT, 32'd77);
+        reg_write(6, BAND_BLANK_HOLD, 32'd9);
+    endtask
+
+    // Access right after a reset: either answered normally or with CORE_RESET while the core still syncs
+    task automatic first_access(bit core_was_reset);
+        int status;
+        logic [31:0] value;
+        access(0, 0, TOP_ID, 32'd0, status, value);
+        if (status == STATUS_OK) begin
+            if (value !== DESIGN_ID) fail($sformatf("ID 0x%08h right after a reset", value));
+        end else if (!(core_was_reset && status == STATUS_CORE_RESET)) begin
+            fail($sformatf("status %0d for the first access after a reset", status));
+        end
+        access(1, 0, TOP_OUTPUT_SHIFT, 32'd5, status, value);
+        if (status == STATUS_OK) model.write(0, TOP_OUTPUT_SHIFT, 32'd5);
+        else if (!(core_was_reset && status == STATUS_CORE_RESET)) fail($sformatf("status %0d for the second access after a reset", status));
+        reg_expect(0, TOP_OUTPUT_SHIFT, 32'(model.settings.output_shift), "OUTPUT_SHIFT after the first accesses");
+    endtask
+
+    // Sweep one reset or all over the cycles of a ring write
+    task automatic sweep_ring(bit core, bit ring_side, bit test_side, int offsets);
+        int status;
+        logic [31:0] value;
+        bit responded;
+        int answers [4] = '{0, 0, 0, 0};
+        int unanswered = 0;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        realtime request_end;
+        int address;
+        $display("%0t: sweeping resets (core %0b ring %0b test %0b) over a ring write", $time, core, ring_side, test_side);
+        for (int k = 0; k < offsets; k++) begin
+            address = TOP_XFREQ_RATIO;
+            old_value = model.settings.top_value(address);
+            new_value = 32'((k * 37 + 11) % 256);
+            if (new_value == old_value) new_value ^= 32'h80;
+            fork
+                ring.access(1, 0, address, new_value, status, value, responded);
+                begin
+                    @(posedge rng_clk);
+                    repeat (k / 2) @(posedge rng_clk);
+                    if (k % 2) @(negedge rng_clk);
+                    pulse_resets(core, ring_side, test_side);
+                end
+            join
+            request_end = ring.request_end_time;
+            if (ring_side) begin
+                after_sync(1);
+            end else if (!responded) begin
+                fail($sformatf("offset %0d: no response to a ring write across a reset of another domain", k));
+            end
+            if (responded) begin
+                answers[status & 3]++;
+                if (status != STATUS_OK && !(core && status == STATUS_CORE_RESET)) fail($sformatf("offset %0d: status %0d", k, status));
+                if (value !== ((status == STATUS_OK) ? new_value : 32'd0)) fail($sformatf("offset %0d: response data 0x%08h", k, value));
+            end else begin
+                unanswered++;
+            end
+
+            // A write can land after a core reset only when the reset ended before the request was complete
+            first_access(core);
+            reg_read(0, address, value);
+            if (core) begin
+                bit after_reset = responded && status == STATUS_OK && reset_end_time < request_end;
+                logic [31:0] wanted = after_reset ? new_value : model.settings.top_value(address);
+                if (value !== wanted) fail($sformatf("offset %0d: register reads 0x%08h after a core reset, expected 0x%08h", k, value, wanted));
+                if (value === new_value) model.write(0, address, new_value);
+                reg_expect(0, TOP_STATUS, 32'd0, "STATUS after a core reset");
+            end else begin
+                if (value !== old_value && value !== new_value) fail($sformatf("offset %0d: register reads 0x%08h, neither 0x%08h nor 0x%08h", k, value, old_value, new_value));
+                if (responded && status == STATUS_OK && value !== new_value) fail($sformatf("offset %0d: write answered OK but not performed", k));
+                if (value === new_value) model.write(0, address, new_value);
+            end
+            if (test_side) begin
+                logic [63:0] captured;
+                after_sync(0);
+                tap.reset_to_idle();
+                tap.scan(0, 32, 64'd0, captured);
+                if (captured[31:0] !== TAP_IDCODE) fail($sformatf("offset %0d: IDCODE 0x%08h after trst_n", k, captured[31:0]));
+            end
+        end
+        $display("sweep: %0d OK, %0d CORE_RESET, %0d without response", answers[0], answers[2], unanswered);
+        check_settings("after the sweep");
+    endtask
+
+    // Sweep one reset or all over the cycles of a BIST start
+    task automatic sweep_bist(bit core, bit ring_side, bit test_side, int offsets);
+        logic [20:0] status;
+        logic [20:0] again;
+        int started = 0;
+        int withdrawn = 0;
+        $display("%0t: sweeping resets (core %0b ring %0b test %0b) over a BIST start", $time, core, ring_side, test_side);
+        for (int k = -2; k < offsets; k++) begin
+            tap.abort = 0;
+            fork
+                tap.bist_start();
+                begin
+                    if (k < 0) begin
+                        @(tap.shifted);
+                        #((k == -2) ? 5.0 : 40.0);
+                    end else begin
+                        @(tap.updated);
+                        repeat (k) @(posedge clk);
+                    end
+                    if (test_side) tap.abort = 1;
+                    pulse_resets(core, ring_side, test_side);
+                end
+            join
+            tap.abort = 0;
+            if (test_side) after_sync(0);
+            tap.reset_to_idle();
+            bist_status(status);
+            #3000;
+            bist_status(again);
+            if (core) begin
+                if (status !== 21'd0 || again !== 21'd0) fail($sformatf("offset %0d: BIST_STATUS 0x%06h then 0x%06h after a core reset", k, status, again));
+                withdrawn++;
+            end else if (status[2:0] === 3'b100 && again[2:0] === 3'b100) begin
+                started++;
+            end else if (status === 21'd0 && again === 21'd0 && test_side) begin
+                withdrawn++;
+            end else begin
+                fail($sformatf("offset %0d: BIST_STATUS 0x%06h then 0x%06h", k, status, again));
+            end
+            if (ring_side) after_sync(1);
+            first_access(core);
+            // Stop a BIST run that was accepted
+            if (again[2]) begin
+                pulse_resets(1, 0, 0);
+                cycles(8);
+                bist_status(status);
+                if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after rst_n stopped a run", status));
+            end
+        end
+        $display("sweep: %0d accepted, %0d withdrawn or cleared", started, withdrawn);
+    endtask
+
+    // Resets in mid-traffic, over ring transfers, long core resets and a random start
+    task automatic test_resets_ring();
+        logic [31:0] value;
+        int status;
+        int received;
+        check_settings("after a reset from a random state");
+        set_flagging();
+        set_integration(16, 1);
+
+        // Ring and test port resets in mid-run change nothing in the core
+        start_run(seed + 60, 600, 3);
+        while (source.grid < 2 * 16 * 128) @(posedge clk);
+        pulse_resets(0, 1, 0);
+        after_sync(1);
+        reg_expect(0, TOP_STATUS, 32'd3, "STATUS after rng_rst_n in a run");
+        pulse_resets(0, 0, 1);
+        stop_run(4);
+        finish_run(0, 0);
+
+        // Core reset in mid-traffic with a record waiting on the east stream
+        start_run(seed + 61, 600, 3);
+        while (source.grid < 3 * 16 * 128 + 600) @(posedge clk);
+        sink.hold_low = 1;
+        for (int i = 0; i < 4000 && res_valid !== 1'b1; i++) @(posedge clk);
+        cycles(20);
+        if (res_valid !== 1'b1) fail("no record waiting before the core reset");
+        received = sink.records.size();
+        pulse_resets(1, 0, 0);
+        sink.hold_low = 0;
+        cycles(2000);
+        if (sink.records.size() != received || sink.words != 0) fail("words came out after the core reset");
+        sink.records.delete();
+        first_access(1);
+        check_settings("after rst_n in mid-traffic");
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, "DROPPED_RECORDS after rst_n");
+        run_slots(1, seed + 62);
+
+        // Long core reset: the node answers CORE_RESET and changes nothing
+        set_marks();
+        rst_n = 1'b0;
+        sram_fault_pkg::enable_check = 0;
+        model.core_reset();
+        cycles(20);
+        if (pblank !== 4'b0 || res_valid !== 1'b0) fail("pblank or res_valid high in a core reset");
+        reg_read(0, TOP_ID, value, STATUS_CORE_RESET);
+        reg_write(0, TOP_BAND_ENABLE, 32'h3, STATUS_CORE_RESET);
+        reg_write(5, BAND_BLANK_HOLD, 32'h3, STATUS_CORE_RESET);
+        rst_n = 1'b1;
+        blank_check_from = cycle + 12;
+        cycles(8);
+        sram_fault_pkg::enable_check = 1;
+        check_settings("after a long core reset");
+
+        // An access in the first cycle after each reset alone
+        set_marks();
+        pulse_resets(1, 0, 0);
+        first_access(1);
+        check_settings("after rst_n alone");
+        set_marks();
+        pulse_resets(0, 1, 0);
+        after_sync(1);
+        first_access(0);
+        pulse_resets(0, 0, 1);
+        first_access(0);
+        after_sync(0);
+        tap.reset_to_idle();
+        begin
+            logic [63:0] captured;
+            tap.scan(0, 32, 64'd0, captured);
+            if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE 0x%08h first after trst_n", captured[31:0]));
+        end
+        check_settings("after rng_rst_n and trst_n alone");
+
+        // Each reset alone and all together over a ring write
+        set_marks();
+        sweep_ring(1, 0, 0, 44);
+        set_marks();
+        sweep_ring(0, 1, 0, 44);
+        sweep_ring(0, 0, 1, 6);
+        sweep_ring(1, 1, 1, 24);
+    endtask
+
+    task automatic test_resets_bist();
+        logic [20:0] status;
+        check_settings("after a reset from a random state");
+
+        // Core reset held while a BIST start is asked for
+        rst_n = 1'b0;
+        sram_fault_pkg::enable_check = 0;
+        model.core_reset();
+        tap.bist_start();
+        #2000;
+        rst_n = 1'b1;
+        cycles(8);
+        sram_fault_pkg::enable_check = 1;
+        #3000;
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after a start during a core reset", status));
+
+        // Core reset stops a BIST run
+        tap.bist_start();
+        #20000;
+        bist_status(status);
+        if (status[2:0] !== 3'b100) fail($sformatf("BIST_STATUS 0x%06h while running", status));
+        pulse_resets(1, 0, 0);
+        cycles(8);
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after rst_n stopped BIST", status));
+
+        sweep_bist(1, 0, 0, 40);
+        sweep_bist(0, 0, 1, 40);
+        sweep_bist(0, 1, 0, 3);
+        sweep_bist(1, 1, 1, 20);
+        check_settings("after the sweeps");
+        set_integration(16, 1);
+        run_slots(1, seed + 70);
+    endtask
+
+    //------------------------------------------------------------------
+    // Main
+    //------------------------------------------------------------------
+
+    initial begin
+        model = new();
+        ring = new(ring_pins);
+        tap = new(tap_pins);
+        regs = new(ring, model);
+        fork
+            ring.monitor();
+        join_none
+        test = "workload";
+        seed = 1;
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("seed=%d", seed));
+        $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+        start_up();
+        $display("%0t: out of reset", $time);
+        case (test)
+            "workload": test_workload();
+            "records": test_records();
+            "stop": test_stop();
+            "bands": test_bands();
+            "config": test_config();
+            "bist": test_bist();
+            "backpressure": test_backpressure();
+            "resets_ring": test_resets_ring();
+            "resets_bist": test_resets_bist();
+            default: fail($sformatf("unknown test %s", test));
+        endcase
+        cycles(20);
+        if (sink.records.size() != 0) fail($sformatf("%0d records left unchecked", sink.records.size()));
+        $display("%0t: test %s done after %0d cycles, %0d records matched", $time, test, cycle, matched);
+        if (failures == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL: %0d failures", failures);
+        $finish;
+    end
+
+endmodule

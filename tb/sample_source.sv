@@ -1,0 +1,90 @@
+// Channelizer sample streams
+`timescale 1ns/1ps
+module sample_source (
+    input  logic        clk,
+    output logic [3:0]  valid,
+    output logic [3:0]  first,
+    output logic [15:0] data [4]
+);
+    import moraine_tb_pkg::*;
+
+    moraine_tb_pkg::band_signal signal [4];
+    moraine_tb_pkg::random_source idle_random;
+    bit active;
+    longint grid;
+    longint samples_sent;
+    longint late_start [4];
+    longint silence_from [4];
+    longint silence_to [4];
+    int short_band;
+    longint short_at;
+
+    initial begin
+        active = 0;
+        grid = 0;
+        samples_sent = 0;
+        idle_random = new(64'd5);
+        clear_scenario();
+        valid = '0;
+        first = '0;
+        for (int b = 0; b < 4; b++) data[b] = '0;
+    end
+
+    function automatic void clear_scenario();
+        for (int b = 0; b < 4; b++) begin
+            late_start[b] = 0;
+            silence_from[b] = -1;
+            silence_to[b] = -1;
+        end
+        short_band = -1;
+        short_at = -1;
+    endfunction
+
+    // Begin a grid of spectra with the next edge launching channel 0 V
+    function automatic void start(longint unsigned seed, int pulse_rate, int tone_count, int tone_spectra);
+        for (int b = 0; b < 4; b++) signal[b] = new(seed, b, pulse_rate, tone_count, tone_spectra);
+        grid = 0;
+        active = 1;
+    endfunction
+
+    function automatic void halt();
+        active = 0;
+    endfunction
+
+    // Position in the spectrum of band b at grid index g, or -1 for no sample
+    function automatic int position(int b, longint g);
+        longint d;
+        if (g < late_start[b]) return -1;
+        if (g >= silence_from[b] && g < silence_to[b]) return -1;
+        if (b == short_band) begin
+            d = g - short_at;
+            if (d >= 100 && d < 256) begin
+                d -= 100;
+                if (d < 64) return int'(d);
+                if (d < 92) return -1;
+                return int'(d - 28);
+            end
+        end
+        return int'(g % 128);
+    endfunction
+
+    // Launch one sample per band and edge; idle cycles carry junk with valid low
+    always @(posedge clk) begin
+        int p;
+        for (int b = 0; b < 4; b++) begin
+            p = active ? position(b, grid) : -1;
+            if (p >= 0) begin
+                valid[b] <= 1'b1;
+                first[b] <= (p == 0);
+                data[b] <= signal[b].sample(int'(grid / 128), p);
+                samples_sent++;
+            end else begin
+                valid[b] <= 1'b0;
+                first[b] <= idle_random.below(8) == 0;
+                data[b] <= 16'(idle_random.next());
+            end
+        end
+        if (active) grid++;
+    end
+
+endmodule
