@@ -71,7 +71,8 @@
       "+test=bist +sram_fault=9",
       "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets_bist +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=wrap +max_ns=9000000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -564,6 +564,16 @@ module moraine_tb;
         check_settings("after the runs");
     endtask
 
+    // Slot numbers past 255 with L = 10, which does not divide 256, so that the long-integration
+    // position comes from a counter and not from the 8-bit slot number
+    task automatic test_wrap();
+        set_flagging();
+        set_integration(16, 10);
+        $display("wrap: 264 slots with L = 10");
+        run_slots(263, seed + 90, 2400, 1);
+        if (matched != 26) fail($sformatf("wrap: %0d records matched, expected 26", matched));
+    endtask
+
     // Stops inside long integrations, with bands left out
     task automatic test_stop();
         set_flagging();
@@ -1106,6 +1116,7 @@ module moraine_tb;
             "backpressure": test_backpressure();
             "resets_ring": test_resets_ring();
             "resets_bist": test_resets_bist();
+            "wrap": test_wrap();
             default: fail($sformatf("unknown test %s", test));
         endcase
         cycles(20);
