@@ -118,6 +118,9 @@ $(eval $(call level_rules,moraine,$(PARTITION_VIEWS)))
 # Back end of both levels: clock tree, routing, finish, stream and views
 include flow/backend.mk
 
+# Project checks beside sign-off
+include scripts/checks.mk
+
 # Hand the routed partition's abstract and timing views to the top
 $(PARTITION_VIEWS) &: $(ROUTED_VIEWS)
 	cp $(ROUTED_VIEWS) $(BUILD)/rfi_band/
