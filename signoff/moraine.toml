@@ -95,3 +95,58 @@ load_ff = 20
 [power]
 sources.VDD = [["TopMetal2", 503.28, 2422.26], ["TopMetal2", 1509.84, 2422.26], ["TopMetal2", 2516.40, 2422.26], ["TopMetal2", 754.92, 95.90], ["TopMetal2", 2264.76, 95.90]]
 sources.VSS = [["TopMetal2", 503.28, 2361.04], ["TopMetal2", 1509.84, 2361.04], ["TopMetal2", 2516.40, 2361.04], ["TopMetal2", 754.92, 34.68], ["TopMetal2", 2264.76, 34.68]]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.acknowledge", "u_ring_node.request", "u_tap.bist_request", "u_top_bist.acknowledge", "u_top_bist.active", "u_top_bist.done", "u_top_bist.fail", "u_top_bist.refused"]
+reason = "four-phase request and acknowledge levels between rng_clk, clk and tck, and the BIST status levels, which change only at the start and end of a run, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held"]
+reason = "the ring request's address, data and write enable, held without reset while the request level is raised; the core reads them after its synchronizer sees the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.answer_data", "u_core_regs.answer_status"]
+reason = "the core's answer, held without reset while the acknowledge level is raised; the ring node takes it after its synchronizer sees the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ring_node.u_core_ready_sync.stage1", "u_tap.u_core_ready_sync.stage1"]
+reason = "the raw core reset, seen by the ring node and the test port through their own synchronizers so that they withdraw a pending request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "raw core reset, asserted asynchronously and released through the top's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rng_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "raw ring reset, asserted asynchronously and released through a two-stage synchronizer on rng_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset_sync.stage1", "u_tap_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "raw test port reset, asserted asynchronously and released through a two-stage synchronizer on tck"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_band*.rst_n"]
+reason = "each partition synchronizes the raw core reset with two stages of its own, judged at the partition's level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rng_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "in test mode the raw resets bypass the synchronizers so that the tester controls every clear"
