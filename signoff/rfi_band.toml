@@ -148,3 +148,9 @@ reason = "in test mode the raw reset bypasses the synchronizer so that the teste
 what = "unread_input"
 names = ["cfg_wdata[31]", "cfg_wdata[30]", "cfg_wdata[29]", "cfg_wdata[28]", "cfg_wdata[27]", "cfg_wdata[26]"]
 reason = "no partition register is wider than 26 bits; the bus is the ring's 32-bit word"
+
+# Partition-level bench: late and withheld fused flags, the flag map across runs, and memory BIST per macro
+[[extra_bench]]
+top = "rfi_band_tb"
+files = ["tb/rfi_band_tb.sv"]
+plusargs = ["+test=late", "+test=rerun", "+test=bist", "+test=bist +sram_fault=0", "+test=bist +sram_fault=1", "+test=bist +sram_fault=2", "+test=bist +sram_fault=3"]

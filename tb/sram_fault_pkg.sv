@@ -59,6 +59,9 @@ package sram_fault_pkg;
     function automatic int fail_bit(string instance_path, int kind);
         string path = lower(instance_path);
         int band = band_of(path);
+
+        // Count a partition macro outside any u_bandB, as in a partition-level bench, as band 0
+        if (band < 0 && kind != KIND_1P_512X64) band = 0;
         case (kind)
             KIND_2P_256X32: begin
                 if (has_text(path, "s2") || has_text(path, "square")) return 4 * band + 1;
