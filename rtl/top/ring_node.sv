@@ -263,13 +263,14 @@ module ring_node (
     end
 
     // Check that a passing byte never meets a response or a full skid
+    // The checks wait a cycle after reset, since a random power-up state is not yet cleared before it.
     property no_pass_while_responding;
-        @(posedge rng_clk) (state == RESPOND) |-> !forward && !skid_valid;
+        @(posedge rng_clk) disable iff (!rst_n) $past(rst_n) && (state == RESPOND) |-> !forward && !skid_valid;
     endproperty
     assert property (no_pass_while_responding);
 
     property no_insert_with_full_skid;
-        @(posedge rng_clk) insert_hop |-> !skid_valid;
+        @(posedge rng_clk) disable iff (!rst_n) $past(rst_n) && insert_hop |-> !skid_valid;
     endproperty
     assert property (no_insert_with_full_skid);
 
