@@ -47,6 +47,7 @@ module moraine_tb;
     logic        tms;
     logic        tdi;
     logic        tdo;
+    logic        test_mode;
     logic [20:0] scan_out;
     longint      cycle;
 
@@ -82,7 +83,7 @@ module moraine_tb;
         .tdi           (tdi),
         .tdo           (tdo),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (21'd0),
         .scan_out      (scan_out)
     );
@@ -127,6 +128,9 @@ module moraine_tb;
     ring_driver_pkg::register_port regs;
     moraine_model model;
     result_record expected[$];
+    result_record checked[$];
+    result_record unchecked[$];
+    logic [63:0] last_word_moved;
     int matched;
     int last_matched_index;
     int dropped_seen;
@@ -156,6 +160,8 @@ module moraine_tb;
         rst_n = 1'b0;
         rng_rst_n = 1'b0;
         trst_n = 1'b0;
+        test_mode = 1'b0;
+        last_word_moved = '0;
     end
 
     // Watchdog
@@ -173,6 +179,7 @@ module moraine_tb;
         longint latency;
         cycle++;
         reset_cycles = rst_n ? 0 : reset_cycles + 1;
+        if (rst_n && res_valid === 1'b1 && res_ready === 1'b1) last_word_moved = res_data;
         if (model.run != null && !model.run.finished()) model.run.clock(cycle, smp_valid, smp_first, smp_data);
         for (int b = 0; b < 4; b++) begin
             expected_blank = model.blank[b].clock(smp_valid[b], smp_data[b]);
@@ -356,6 +363,8 @@ module moraine_tb;
     task automatic finish_run(bit allow_drops = 0, int expected_dropped = -1, bit check = 1);
         int waited_from = expected.size();
         int wait_cycles = 0;
+        checked.delete();
+        unchecked.delete();
         while (!model.run.finished()) @(posedge clk);
         cycles(256);
         source.halt();
@@ -370,6 +379,7 @@ module moraine_tb;
         if (check) begin
             compare_records(allow_drops);
         end else begin
+            unchecked = sink.records;
             sink.records.delete();
             expected.delete();
         end
@@ -424,6 +434,7 @@ module moraine_tb;
             end
             last_matched_index = expected[0].index;
             void'(expected.pop_front());
+            checked.push_back(got);
             matched++;
         end
         if (expected.size() > 0) begin
@@ -601,7 +612,7 @@ module moraine_tb;
         reg_expect(0, TOP_DROPPED_RECORDS, 32'(dropped_seen), "DROPPED_RECORDS with a Wt spread of two slots");
     endtask
 
-    // A late band, a silent band and a short first spectrum
+    // A late band, a silent band, a short first spectrum and a long spectrum; then a run in test mode
     task automatic test_bands();
         set_flagging();
         reg_write(0, TOP_XBAND_LIMIT, 32'd100);
@@ -612,14 +623,61 @@ module moraine_tb;
         source.silence_to[2] = 51 * 128;
         source.short_band = 1;
         source.short_at = 64 * 128;
+
+        // Give band 2 one spectrum of 132 valid samples in the middle of slot 5
+        source.long_band = 2;
+        source.long_at = 84 * 128;
         start_run(seed + 20, 600, 3);
         stop_run(6);
         finish_run(0, 0);
-        if (model.incomplete_count[0] != 0 || model.incomplete_count[1] != 1 || model.incomplete_count[2] != 2 || model.incomplete_count[3] != 2) begin
+        if (model.incomplete_count[0] != 0 || model.incomplete_count[1] != 1 || model.incomplete_count[2] != 3 || model.incomplete_count[3] != 2) begin
             fail("bands: the scenario did not give the planned incomplete slots");
         end
         source.clear_scenario();
         run_slots(3, seed + 21);
+        test_scan_mode();
+    endtask
+
+    // Test mode holds every SRAM enable low, so in a run the result macro is neither written nor read.
+    // Its read register then repeats the last word read before, which is word 255 of the last record
+    // when all four bands took part, and a record in test mode carries that word in every word of an
+    // enabled band and zero in those of a disabled band. The sums behind it are not defined, so only
+    // the words are checked. After a core reset with test_mode low, a normal run must match the model.
+    task automatic test_scan_mode();
+        logic [63:0] held = last_word_moved;
+        int records_wanted;
+        int words_seen = 0;
+        if (held === '0 || $isunknown(held)) fail($sformatf("test mode: last word 0x%016h before the run cannot mark a held read", held));
+        reg_write(0, TOP_BAND_ENABLE, 32'hB);
+        test_mode = 1'b1;
+        cycles(8);
+        $display("%0t: test_mode high, last word read 0x%016h", $time, held);
+        start_run(seed + 22, 600, 3);
+        stop_run(3);
+        records_wanted = model.run.last_slot + 1;
+        finish_run(0, 0, 0);
+        if (unchecked.size() != records_wanted) fail($sformatf("test mode: %0d records, expected %0d", unchecked.size(), records_wanted));
+        foreach (unchecked[r]) begin
+            for (int w = 0; w < RECORD_WORDS; w++) begin
+                logic [63:0] wanted = (w / 64 == 2) ? 64'd0 : held;
+                if (unchecked[r].words[w] !== wanted) begin
+                    fail($sformatf("test mode: record %0d word %0d is 0x%016h, expected 0x%016h", r, w, unchecked[r].words[w], wanted));
+                    break;
+                end
+                words_seen++;
+            end
+        end
+        $display("test mode: %0d words of %0d records held", words_seen, unchecked.size());
+
+        // Leave test mode and recover through a core reset
+        test_mode = 1'b0;
+        cycles(8);
+        pulse_resets(1, 0, 0);
+        first_access(1);
+        check_settings("after test mode and rst_n");
+        set_flagging();
+        set_integration(16, 1);
+        run_slots(2, seed + 23);
     endtask
 
     // Writes while running are refused; full reconfiguration between runs; ring addressing
@@ -671,9 +729,11 @@ module moraine_tb;
         if (value[3:0] !== 4'b0011) fail($sformatf("STATUS 0x%01h while running", value[3:0]));
         refuse_settings();
         reg_write(0, TOP_CONTROL, 32'd1, STATUS_REFUSED);
+        ignore_writes();
         check_slot_count();
         check_settings("after refused writes");
-        stop_run(4);
+        stop_run(6);
+        ignore_writes();
         reg_write(0, TOP_INTEGRATION, 32'h0001_0020, STATUS_REFUSED);
         reg_write(1, BAND_WIDEN, 32'h0, STATUS_REFUSED);
         reg_write(0, TOP_CONTROL, 32'd1, STATUS_REFUSED);
@@ -701,7 +761,79 @@ module moraine_tb;
         reg_expect(0, TOP_CONTROL, 32'd0, "CONTROL between runs");
         run_slots(4, seed + 31);
         reg_expect(0, TOP_ID, DESIGN_ID, "ID after the runs");
+        test_large_moment();
     endtask
+
+    // Writes to unmapped and read-only top addresses are ignored with OK, also while BUSY
+    task automatic ignore_writes();
+        int addresses [9] = '{TOP_ID, TOP_STATUS, 'h09, 'h0F, TOP_DROPPED_RECORDS, TOP_SLOT_COUNT, 'h12, 'h20, 'h3F};
+        logic [31:0] value;
+        read_status(value);
+        if (value[1] !== 1'b1) fail($sformatf("STATUS 0x%01h: BUSY low where the ignored writes need it high", value[3:0]));
+        foreach (addresses[i]) reg_write(0, addresses[i], 32'hA5C3_0000 | 32'(addresses[i]), STATUS_OK);
+        reg_expect(0, 'h09, 32'd0, "unmapped top register 0x09 after a write");
+        reg_expect(0, 'h3F, 32'd0, "unmapped top register 0x3F after a write");
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, "DROPPED_RECORDS after a write");
+    endtask
+
+    // Configuration C: M = 257 and k = 0 with a wideband interferer in bands 0 and 2, so that S2
+    // saturates and M·S2 reaches 2^40. K_lo = 16 lies between A / B of those cells (about 170) and what
+    // A / B would be without bit 40 of M·S2 (below 1), so their kurtosis flag rests on the top bits.
+    task automatic test_large_moment();
+        int loud [2] = '{0, 2};
+        int cells = 0;
+        int slots;
+        reg_write(0, TOP_BAND_ENABLE, 32'hF);
+        set_integration(257, 1);
+        reg_write(0, TOP_XBAND_LIMIT, 32'd256);
+        reg_write(1, BAND_SQUARE_SHIFT, 32'd0);
+        reg_write(1, BAND_KURTOSIS_HIGH, 32'hFFFF);
+        reg_write(1, BAND_KURTOSIS_LOW, 32'd16);
+        reg_write(1, BAND_POWER_THRESHOLD, 32'h3FF_FFFF);
+        reg_write(1, BAND_WIDEN, 32'h0);
+        source.clear_scenario();
+        foreach (loud[i]) source.wideband[loud[i]] = 90;
+        $display("%0t: configuration C, M = 257 with a wideband interferer in bands 0 and 2", $time);
+        start_run(seed + 32, 1200, 2);
+        stop_run(0);
+        while (!model.run.finished()) @(posedge clk);
+        slots = model.run.last_slot + 1;
+
+        // Confirm in the model that the loud cells pass only because of bit 40
+        foreach (loud[i]) begin
+            slot_tracker tracker = model.run.early[loud[i]];
+            foreach (tracker.slots[n]) begin
+                for (int e = 0; e < ENTRIES; e++) begin
+                    if (moment_rests_on_bit40(model.run, tracker.slots[n], e)) cells++;
+                end
+            end
+        end
+        $display("large moment: %0d cells of bands 0 and 2 unflagged with M·S2 above 2^40", cells);
+        if (cells != 2 * slots * ENTRIES) fail($sformatf("large moment: %0d of %0d loud cells rest on bit 40 of M·S2", cells, 2 * slots * ENTRIES));
+        finish_run(0, 0);
+        foreach (checked[r]) begin
+            foreach (loud[i]) begin
+                for (int c = 0; c < 64; c++) begin
+                    logic [63:0] word = checked[r].words[64 * loud[i] + c];
+                    if (word[63:56] !== 8'd1 || word[31:24] !== 8'd1) fail($sformatf("large moment: record %0d band %0d channel %0d word 0x%016h is not an unflagged slot", r, loud[i], c, word));
+                end
+            end
+        end
+        if (checked.size() != slots) fail($sformatf("large moment: %0d records checked, expected %0d", checked.size(), slots));
+        source.clear_scenario();
+    endtask
+
+    // The kurtosis flag of an entry is clear, M·S2 is at least 2^40, and the flag would be set without bit 40
+    function automatic bit moment_rests_on_bit40(run_model run, slot_data d, int e);
+        int b = d.band;
+        bit [127:0] moment = 128'(run.settings.band_m[b]) * 128'(d.s2[e]);
+        bit [127:0] square = 128'(d.s1[e]) * 128'(d.s1[e]);
+        bit [127:0] scale = (128'(1) << run.settings.square_shift[b]) * 128'(4096);
+        bit [127:0] reduced = moment - (128'(1) << 40);
+        if (run.own_flags(d, e) != 3'b000) return 0;
+        if (moment < (128'(1) << 40) || moment >= (128'(1) << 41)) return 0;
+        return reduced * scale < 128'(run.settings.kurtosis_low[b]) * square;
+    endfunction
 
     task automatic check_forward(logic [7:0] packet[7], ring_driver_pkg::ring_byte_t out[$], bit request);
         if (out.size() != 7) begin
@@ -849,6 +981,34 @@ module moraine_tb;
         if (status == STATUS_OK) model.write(0, TOP_OUTPUT_SHIFT, 32'd5);
         else if (!(core_was_reset && status == STATUS_CORE_RESET)) fail($sformatf("status %0d for the second access after a reset", status));
         reg_expect(0, TOP_OUTPUT_SHIFT, 32'(model.settings.output_shift), "OUTPUT_SHIFT after the first accesses");
+    endtask
+
+    // The TAP's reset releases through two stages on tck, so the TAP ignores the first two rising edges
+    // after trst_n rises. TMS 0, 0, 1, 0, 0 from the first edge leads a TAP that acts from edge 2 (or 1)
+    // into Shift-DR with IDCODE, whose bit 0 is 1, while one that acts from edge 3 only passes
+    // Test-Logic-Reset to Run-Test/Idle. TMS 0, 0, 0, 1, 0, 0 shows that the TAP does act from edge 3.
+    task automatic check_tap_wake();
+        int high_edge;
+        tap_wake(12'b0000_0000_0100, high_edge);
+        if (high_edge >= 0) fail($sformatf("TAP: tdo high after edge %0d of TMS 0,0,1,0,0; the TAP acted before the third edge after trst_n", high_edge));
+        tap_wake(12'b0000_0000_1000, high_edge);
+        if (high_edge != 6) fail($sformatf("TAP: tdo first high after edge %0d of TMS 0,0,0,1,0,0, expected 6", high_edge));
+        tap.reset_to_idle();
+    endtask
+
+    // Drive tms[i - 1] for rising edge i after trst_n rises and return the first edge after which tdo is high
+    task automatic tap_wake(bit [11:0] tms_bits, output int high_edge);
+        high_edge = -1;
+        @(negedge tck);
+        tap_pins.tms = tms_bits[0];
+        tap_pins.tdi = 1'b0;
+        pulse_resets(0, 0, 1);
+        for (int i = 1; i <= 12; i++) begin
+            @(posedge tck);
+            @(negedge tck);
+            if (tdo !== 1'b0 && high_edge < 0) high_edge = i;
+            if (i < 12) tap_pins.tms = tms_bits[i];
+        end
     endtask
 
     // Sweep one reset or all over the cycles of a ring write
@@ -1041,6 +1201,7 @@ module moraine_tb;
             if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE 0x%08h first after trst_n", captured[31:0]));
         end
         check_settings("after rng_rst_n and trst_n alone");
+        check_tap_wake();
 
         // Each reset alone and all together over a ring write
         set_marks();

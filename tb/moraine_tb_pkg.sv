@@ -40,6 +40,7 @@ package moraine_tb_pkg;
         int tone_spectra;
         int tone_count;
         int tone_amplitude[64][2];
+        int wideband_amplitude;
         int spectrum;
 
         // pulse_rate: one pulse start per pulse_rate samples on average, 0 for none
@@ -51,6 +52,7 @@ package moraine_tb_pkg;
             this.tone_count = tone_count;
             this.tone_spectra = tone_spectra;
             pulse_left = 0;
+            wideband_amplitude = 0;
             spectrum = -1;
             clear_tones();
         endfunction
@@ -107,6 +109,12 @@ package moraine_tb_pkg;
             if (amplitude != 0) begin
                 i_value += random.below(2) ? amplitude : -amplitude;
                 q_value += random.below(2) ? amplitude : -amplitude;
+            end
+
+            // Add a wideband interferer over every channel
+            if (wideband_amplitude != 0) begin
+                i_value += random.below(2) ? wideband_amplitude : -wideband_amplitude;
+                q_value += random.below(2) ? wideband_amplitude : -wideband_amplitude;
             end
             if (pulse_left == 0 && pulse_rate > 0 && random.below(pulse_rate) == 0) start_pulse(random.between(1, 6));
             if (pulse_left > 0) begin

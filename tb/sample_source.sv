@@ -18,6 +18,9 @@ module sample_source (
     longint silence_to [4];
     int short_band;
     longint short_at;
+    int long_band;
+    longint long_at;
+    int wideband [4];
 
     initial begin
         active = 0;
@@ -35,14 +38,20 @@ module sample_source (
             late_start[b] = 0;
             silence_from[b] = -1;
             silence_to[b] = -1;
+            wideband[b] = 0;
         end
         short_band = -1;
         short_at = -1;
+        long_band = -1;
+        long_at = -1;
     endfunction
 
     // Begin a grid of spectra with the next edge launching channel 0 V
     function automatic void start(longint unsigned seed, int pulse_rate, int tone_count, int tone_spectra);
-        for (int b = 0; b < 4; b++) signal[b] = new(seed, b, pulse_rate, tone_count, tone_spectra);
+        for (int b = 0; b < 4; b++) begin
+            signal[b] = new(seed, b, pulse_rate, tone_count, tone_spectra);
+            signal[b].wideband_amplitude = wideband[b];
+        end
         grid = 0;
         active = 1;
     endfunction
@@ -51,7 +60,9 @@ module sample_source (
         active = 0;
     endfunction
 
-    // Position in the spectrum of band b at grid index g, or -1 for no sample
+    // Position in the spectrum of band b at grid index g, or -1 for no sample. A long spectrum starts at
+    // long_at, a multiple of 128, and carries positions 128 to 131 after channel 63 H, which delays the
+    // band's later spectra by four cycles.
     function automatic int position(int b, longint g);
         longint d;
         if (g < late_start[b]) return -1;
@@ -65,6 +76,11 @@ module sample_source (
                 return int'(d - 28);
             end
         end
+        if (b == long_band && g >= long_at) begin
+            d = g - long_at;
+            if (d < 132) return int'(d);
+            return int'((d - 132) % 128);
+        end
         return int'(g % 128);
     endfunction
 
@@ -76,7 +92,7 @@ module sample_source (
             if (p >= 0) begin
                 valid[b] <= 1'b1;
                 first[b] <= (p == 0);
-                data[b] <= signal[b].sample(int'(grid / 128), p);
+                data[b] <= signal[b].sample(int'(grid / 128), p % 128);
                 samples_sent++;
             end else begin
                 valid[b] <= 1'b0;
