@@ -271,7 +271,7 @@ The ring master keeps one request outstanding on the ring. A packet whose byte 0
 sends a response, or while its own request is still being served, is discarded whole. Discarded bytes still
 count for packet framing. BAD_ADDRESS takes precedence over CORE_RESET. After ``rng_rst_n`` rises, the node
 takes bytes from the third rising edge of ``rng_clk`` on. Reads of unmapped addresses return
-zero and writes to unmapped or read-only addresses are ignored, both with status OK.
+zero and writes to unmapped or read-only addresses are ignored, both with status OK, also while ``BUSY``.
 
 Top registers (TARGET 0)
 ------------------------
@@ -527,7 +527,7 @@ which is asynchronous. The budgets are in the specification, section Partition p
 ``rpt_pol`` and ``rei_pol`` are 0 for V and 1 for H. ``rpt_flags`` is [0] kurtosis, [1] power, [2] slot
 incomplete. A word on ``rei_`` moves when ``rei_valid`` and ``rei_ready`` are both high, and its fields hold
 until it moves. ``bist_start`` is a one-cycle pulse. ``bist_done`` stays high from the end of a run until
-the next start, and ``bist_fail`` bits are valid while ``bist_done`` is high.
+the next start, and ``bist_fail`` bits are valid while ``bist_done`` is high and cleared by a start.
 
 Where requests meet
 -------------------

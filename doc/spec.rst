@@ -152,10 +152,20 @@ Slot n may leave when the fused flags of slots n to n + Wt have all arrived, cou
 slot as arrived. Re-integration then reads its 128 S1 values from the tile buffer in spectrum order and sends
 each on ``rei_`` with its final flag, under ``rei_ready``. Slots leave in order. If at the end of the test pass
 of slot n + D − 1 slot n has not started to leave, it is marked late and leaves with every flag set as soon
-as slot n − 1 has been read. ``LATE_SLOTS`` counts it. With Wt at most D − 2 and the top's fusion latency of under 600 cycles, a
+as slot n − 1 has been read. ``LATE_SLOTS`` counts it. With Wt of 1 or more, a slot whose flags never come
+also holds back the slots before it that need them, so they are late too. With Wt at most D − 2 and the top's fusion latency of under 600 cycles, a
 slot always becomes free to leave before that point. A slot leaves within 1,024 cycles when the top serves the
 four bands, and the window before its tile position is written again is at least (M − 1) · 128 = 1,920
 cycles.
+
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high, every SRAM enable is held low and the raw reset pins replace the
+synchronizers. The memories are then neither read nor written and their read registers keep the last word
+read, so results formed in test mode carry no meaning. The east stream then repeats the last word that it
+read from the result memory for every word of an enabled band. A memory BIST run in test mode fails every
+macro. ``test_mode`` is static and is changed only while the design is idle.
 
 Registers and reset
 ~~~~~~~~~~~~~~~~~~~
