@@ -16,6 +16,10 @@ if {$::env(LEVEL) eq "moraine"} {
 }
 read_def $::env(DEF)
 
-# Draw the placement with the grid, 1,600 pixels wide
-save_image -width 1600 $::env(IMAGE)
+# Draw the layout with the grid, 1,600 pixels wide unless WIDTH says otherwise
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image -width $width $::env(IMAGE)
 puts "picture: $::env(IMAGE)"

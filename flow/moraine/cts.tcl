@@ -7,7 +7,8 @@ set dbu [$block getDefUnits]
 
 # Buffer each port that still meets logic or a partition
 # A register or gate at a port, or a partition pin behind it, would otherwise see the outside wire and load
-# directly. The buffers are kept from later repairs, which would otherwise take some of them out again.
+# directly. The port buffers, and buffers that placement already put at a port, are kept from later repairs,
+# which would otherwise take some of them out again.
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
@@ -19,15 +20,20 @@ foreach port [get_ports -quiet *] {
         continue
     }
     set logic_pins {}
+    set buffers {}
     foreach pin [get_pins -quiet -of_objects $net] {
-        set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-        if {![get_property $cell is_buffer]} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            lappend buffers $cell
+        } else {
             lappend logic_pins $pin
         }
     }
     if {[llength $logic_pins]} {
         set buffer [insert_buffer -buffer_cell $buffer_master -net $net -buffer_name port_buffer -net_name port_net]
         set_dont_touch $buffer
+    } elseif {[llength $buffers]} {
+        set_dont_touch $buffers
     }
 }
 detailed_placement
