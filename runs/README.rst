@@ -1,0 +1,103 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner for setup and the fast corner for
+hold, with 5% OCV and the specification's uncertainty. Figures from sign-off are marked so; the others are the
+layout tool's own, on placement or global-route estimates or its own extraction. The records in this folder
+give the failing paths, the diagnosis and the fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01 depth 8
+     - f76617a
+     - rfi_band
+     - synthesis
+     - −0.08 (estimate)
+     -
+     -
+     -
+     -
+     - 694,360 um², 23,234 cells
+   * - r01 depth 4
+     - 5024bb5
+     - rfi_band
+     - synthesis
+     - −0.08 (estimate)
+     -
+     -
+     -
+     -
+     - 664,233 um², 21,234 cells
+   * - r01
+     - 5024bb5
+     - moraine
+     - synthesis
+     - +0.17 (estimate)
+     -
+     -
+     -
+     -
+     - 654,295 um², 22,885 cells
+   * - r02
+     - d880907
+     - rfi_band
+     - detailed placement
+     - +0.433
+     - 0
+     - −0.672 (before tree)
+     -
+     -
+     - 53.8% utilization
+   * - r02
+     - d880907
+     - moraine
+     - detailed placement
+     - +0.742
+     - 0
+     - −0.700 (before tree)
+     -
+     -
+     - spine rows 46.9%
+   * - r03 first route
+     - d880907
+     - rfi_band
+     - GDS, whole sign-off
+     - +0.017 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - none
+     - 12,604 (TV1.b)
+     - 401,140 um² cells
+   * - r03 rebuilt
+     - d26da17
+     - rfi_band
+     - GDS, whole sign-off
+     - +0.232 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - none
+     - 0
+     - 402,770 um² cells, 56%
+   * - r04
+     - d880907
+     - moraine
+     - GDS, whole sign-off
+     - +0.214 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - none
+     - 15,640 (TV1.b, router)
+     - 6,241,307 um² with partitions
+
+Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
