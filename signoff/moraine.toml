@@ -150,3 +150,8 @@ scheme = "other"
 from = ["rst_n", "rng_rst_n", "trst_n"]
 modes = ["shift"]
 reason = "in test mode the raw resets bypass the synchronizers so that the tester controls every clear"
+
+# The die is over 3 mm square, where the kit's extra rules run for over an hour; a release leaves them out
+# above 10,000 cells too.
+[decks]
+extra_rules = false
