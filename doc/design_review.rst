@@ -41,7 +41,7 @@ named by their plusargs.
      - wrong behaviour
      - BIST accepted only while not busy. Enables held low around each BIST enable change, checked by an
        assertion in every SRAM wrapper.
-     - ``test=bist``; BIST on the final netlist
+     - ``test=bist`` and the wrappers' assertions; BIST passes on the final netlist in gatesim
    * - R5
      - A setting written while running mis-tests a slot, and bands change M at different boundaries.
      - wrong behaviour
@@ -57,13 +57,13 @@ named by their plusargs.
      - The top's grid cannot reach the 512x64 macros, whose supply pins are vertical Metal4.
      - blocks sign-off
      - Metal5 macro grid over both top SRAMs, Metal5 straps and Metal1 rails in the spine.
-     - top grid run (not run yet)
+     - top sign-off, macros and grid checks (runs r04 and the top's whole sign-off)
    * - R8
      - With taps only at the north and south edges, stock partition TopMetal1 straps give about 10 mV of drop
        at mid-die.
      - costly to fix later
      - Partition TopMetal1 at least 20% of the width per rail, drop shared as 1.2% top and 0.4% partition.
-     - floorplan check in CI (seen to fail on a partition with less cover); top IR run (not run yet)
+     - floorplan check in CI (seen to fail on a partition with less cover); the top's ir check from the five taps per rail
    * - R9
      - The locked cell count was read as the planned 17,000 with a 1.5 margin.
      - none
@@ -81,7 +81,7 @@ named by their plusargs.
        with D = 5 slots 255 and 256 share a tile position.
      - wrong behaviour
      - Counters modulo L at the top and modulo D in the partition, cleared when the run starts.
-     - model check of the long-integration position; not yet run past 256 slots
+     - ``test=wrap``: 264 slots with L = 10, all 26 records match
    * - R12
      - While tested slots still drain after a stop, a new L or a new run is accepted because ``RUN`` is low, and
        alters the data that is still leaving.
