@@ -99,5 +99,25 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 15,640 (TV1.b, router)
      - 6,241,307 um² with partitions
+   * - r05 clean
+     - 8458eed
+     - rfi_band
+     - GDS, SIGNOFF PASS
+     - +0.232 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - none
+     - 0
+     - 402,771 um² cells, 55.6%
+   * - r05 clean
+     - 8458eed
+     - moraine
+     - GDS, whole sign-off (gatesim fails)
+     - +0.538 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - none
+     - 0
+     - 456,911 um² top cells
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.

@@ -1,4 +1,22 @@
 name,figure,value
+moraine,bench_activity_end_ns,240584
+moraine,bench_activity_start_ns,18264
+moraine,bench_blank_latency_cycles,4
+moraine,bench_cycles,27717
+moraine,bench_samples_per_kcycle,4000
+moraine,cell_area_um2,456911
+moraine,core_area_um2,1.55415e+06
+moraine,die_area_um2,7.41935e+06
+moraine,excepted_endpoints,3116
+moraine,exceptions,14
+moraine,hold_slack_ns,0.068026
+moraine,max_delays_ns,87.98
+moraine,period_ns,8.68
+moraine,power_mw,155.254
+moraine,setup_slack_ns,0.53844
+moraine,synth_cells,23013
+moraine,timed_endpoints,25918
+moraine,wire_length_um,1.75116e+06
 rfi_band,bench_activity_end_ns,240584
 rfi_band,bench_activity_start_ns,18264
 rfi_band,bench_blank_latency_cycles,4
