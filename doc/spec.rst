@@ -333,3 +333,31 @@ widening multiplexers. The first synthesis of the full partition gave 23,234 cel
 D = 4 (slow corner, before scan). The plan's estimate is 17,000, so D is 4, the depth nearest to it. The
 window rule Wt ≤ D − 2 still allows the full widening of two slots. Synthesis runs are recorded in the run
 records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 762d488. Later RTL changes need a reason from a sign-off report, a review or a
+failing test. The figures of the frozen RTL, from the whole sign-off of the clean build, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rfi_band
+     - moraine (own cells)
+   * - Synthesized cells (without buffers)
+     - 21,230 (20,426)
+     - 23,013 (22,207)
+   * - Placed cells, with scan, tree, repair and port buffers
+     - 26,033
+     - 28,018
+   * - Core at 52% starting utilization
+     - 1,465.92 × 926.10 um
+     - spine 2,979.36 × 521.64 um
+   * - Die
+     - 1,469.76 × 933.66 um
+     - 3,019.68 × 2,457.00 um
+
+The four partitions and the top hold 103,911 cells in all. The top's die follows from two partitions side by
+side with a 40 um channel and 20 um margins, and from the spine between the two rows.
