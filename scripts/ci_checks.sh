@@ -34,9 +34,9 @@ signoff_run() {
     signoff run "$config" -j "$THREADS" "$@"
 }
 
-# Check lock, design, bench and mutants of both levels
+# Check lock, design, bench, coverage and mutants of both levels
 for level in rfi_band moraine; do
-    step "signoff-$level" signoff_run signoff/$level.toml --only lock,design,bench,mutants --out build/ci/signoff-$level
+    step "signoff-$level" signoff_run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-$level
 done
 
 # Lay out the partition through global placement and scan stitching
