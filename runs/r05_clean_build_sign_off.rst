@@ -46,5 +46,15 @@ The gatesim failure is in the config run's check of a packet that passes through
 byte collected is 0x00 where the HOP byte decremented to 0x01 is expected. The RTL passes the same run from
 random starts, and sign-off's equiv and rtl checks prove both netlists equal to the RTL, so the difference
 lies in how the netlist simulates, not in its logic as proved. Shifting the clock period by 1 ps does not
-change it, so it is not a race of coincident clk and rng_clk edges. It is the next work and stands in
-``signoff/pending``.
+change it, so it is not a race of coincident clk and rng_clk edges. A copy of the bench that prints the
+collected bytes, built with sign-off's own gate-level command, shows the netlist answering the passing
+packet as its own::
+
+    DBG out[0]=00 edge 4043 cap 4030
+    DBG out[1]=c4 edge 4044 cap 4031
+    ...
+    DBG out[6]=44 edge 4049 cap 4036
+
+That is a response (RSP set) to a write of band 0's KURTOSIS_LOW with 0x11223344, so the netlist took the
+HOP byte 2 for 0, while the data bytes of the same packet reached the held request intact. It is the next
+work and stands in ``signoff/pending``.
