@@ -109,8 +109,13 @@ module moraine_tb;
         .rng_rst_n  (rng_rst_n),
         .core_cycle (cycle)
     );
-    assign rng_in_valid = ring_pins.in_valid;
-    assign rng_in_data = ring_pins.in_data;
+    // Pins that a driver class writes reach the design through a process of the bench, not a continuous
+    // assignment: in the netlist run the simulator computed part of the logic behind such an assignment
+    // only at start, so the node read a stale low nibble of rng_in_data.
+    always @(ring_pins.in_valid, ring_pins.in_data) begin
+        rng_in_valid <= ring_pins.in_valid;
+        rng_in_data <= ring_pins.in_data;
+    end
     assign ring_pins.out_valid = rng_out_valid;
     assign ring_pins.out_data = rng_out_data;
 
@@ -118,8 +123,10 @@ module moraine_tb;
         .tck    (tck),
         .trst_n (trst_n)
     );
-    assign tms = tap_pins.tms;
-    assign tdi = tap_pins.tdi;
+    always @(tap_pins.tms, tap_pins.tdi) begin
+        tms <= tap_pins.tms;
+        tdi <= tap_pins.tdi;
+    end
     assign tap_pins.tdo = tdo;
 
     // Bench state
