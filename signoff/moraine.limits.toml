@@ -117,3 +117,9 @@ min = 4000
 [[goal]]
 figure = "bench_blank_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: two partitions at 52% starting utilization side by side with a 40 um channel,
+# the spine between the two rows, and the margins that carry the supply taps
+[[goal]]
+figure = "die_area_um2"
+max = 7420000

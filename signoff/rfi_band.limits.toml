@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: the core at 52% starting utilization with its row and site margins
+[[goal]]
+figure = "die_area_um2"
+max = 1372300
