@@ -12,7 +12,8 @@ shift 4
 # Keep level blocks that store by <= out of compiled code
 # The simulator notes its known fault 1455 on the bench's pin copies otherwise.
 export POPPY_OFF=link
+threads=${THREADS:-4}
 if [ "$netlist" = 1 ]; then
-    exec ${POPPY:-poppy} sim -f "$files" --top "$top" --timescale 1ns/1ps --seed "$seed" -nospecify "$@"
+    exec ${POPPY:-poppy} sim -f "$files" --top "$top" --timescale 1ns/1ps --seed "$seed" --threads "$threads" -nospecify "$@"
 fi
-exec ${POPPY:-poppy} sim -f "$files" --top "$top" --timescale 1ns/1ps --seed "$seed" "$@"
+exec ${POPPY:-poppy} sim -f "$files" --top "$top" --timescale 1ns/1ps --seed "$seed" --threads "$threads" "$@"

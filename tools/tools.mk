@@ -13,3 +13,10 @@ LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
 # Equivalence: level, netlist without scan outputs, synthesis stages, work folder, RTL files
 EQUIVALENCE = sh tools/equivalence.sh
+
+# Simulation: words are a file list, the top module, the seed and a netlist flag (1 for zero-delay
+# cells), then plusargs
+SIMULATOR = sh tools/simulate.sh
+
+# Synthesis by unit: words are top, output table, SDC, sign-off netlist and RTL files
+SYNTHESIZE_UNITS = $(GATESYN) tools/synth_units.tcl
