@@ -4,6 +4,7 @@ import argparse
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -327,12 +328,12 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="netlist of a partition below the top")
     parser.add_argument("--chain-log", action="append", default=[], help="stitching log of the top netlist's level")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--simulator", default=os.environ.get("POPPY"), help="simulator command (POPPY)")
-    parser.add_argument("--threads", default=os.environ.get("THREADS", "4"))
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=os.environ.get("SIMULATOR"),
+                        help="netlist simulation command that takes a file list and the top (SIMULATOR)")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern")
     args = parser.parse_args()
     if not args.simulator:
-        fail("no simulator command: set POPPY or give --simulator")
+        fail("no simulator command: set SIMULATOR or give --simulator")
 
     # Read the netlists
     for path in [args.netlist] + args.partition + args.chain_log:
@@ -386,8 +387,7 @@ def main():
     files = work / "files.f"
     files.write_text("\n".join([str(bench), str(stubs), args.netlist] + args.partition
                                + ["-v " + str(path) for path in cell_models]) + "\n")
-    command = [args.simulator, "sim", "-f", str(files), "--top", "scan_tb", "-nospecify",
-               "--threads", str(args.threads), "--seed", str(args.seed)]
+    command = shlex.split(args.simulator) + [str(files), "scan_tb", "1", "1"]
     print("scan shift: " + " ".join(command))
     log = work / "sim.log"
     with open(log, "w") as stream:

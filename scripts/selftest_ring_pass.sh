@@ -4,7 +4,7 @@
 # with HOP 2 is taken as the node's own; the config run must then fail on the forwarded HOP byte.
 set -u
 cd "$(dirname "$0")/.."
-SIMULATE=${SIMULATE:-sh tools/simulate.sh}
+SIMULATOR=${SIMULATOR:-sh tools/simulate.sh}
 PDK_CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 work=${WORK:-build/checks/selftest_ring_pass}
 rm -rf "$work"
@@ -35,7 +35,7 @@ for variant in real mutant; do
     list_files > "$work/$variant.f"
     [ $variant = real ] && sed -i "s|^$work/ring_node.sv$|rtl/top/ring_node.sv|" "$work/real.f"
     echo "selftest ring pass: config run on the $variant node"
-    $SIMULATE "$work/$variant.f" moraine_tb 1 0 +test=config > "$work/$variant.log" 2>&1
+    $SIMULATOR "$work/$variant.f" moraine_tb 1 0 +test=config > "$work/$variant.log" 2>&1
     if [ $variant = real ]; then
         if grep -q "^BENCH PASS" "$work/real.log"; then
             echo "selftest ring pass: real node passes"

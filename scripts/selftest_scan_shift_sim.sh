@@ -1,7 +1,7 @@
 #!/bin/sh
 # Scan shift simulation on a netlist with one chain cut
 set -u
-netlist=${1:-build/lead/full/rfi_band/final.v}
+netlist=${1:-build/rfi_band/final.v}
 work=build/checks/selftest_scan
 mkdir -p $work
 
@@ -25,10 +25,15 @@ if cut == cell:
 open(target, "w").write(text[:start] + cut + text[end:])
 PY
 
-# Run the check, which must fail
+# Run the check, which must fail in the simulation itself
+rm -rf $work/run
 if python3 scripts/scan_shift_sim.py --netlist $work/cut.v --top rfi_band \
     --chain-log $(dirname $netlist)/5_scan_stitch.log --work $work/run; then
     echo "selftest: FAIL: the scan shift simulation passed a netlist with a cut chain"
+    exit 1
+fi
+if ! grep -q "SCAN SHIFT FAIL" $work/run/sim.log 2>/dev/null; then
+    echo "selftest: FAIL: the check failed before its simulation judged the cut chain"
     exit 1
 fi
 echo "selftest: PASS: the scan shift simulation failed on the cut chain, as it must"

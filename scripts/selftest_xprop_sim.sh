@@ -1,7 +1,7 @@
 #!/bin/sh
 # Four-state reset simulation on a netlist with one reset pin tied off
 set -u
-netlist=${1:-build/lead/full/rfi_band/final.v}
+netlist=${1:-build/rfi_band/final.v}
 work=build/checks/selftest_xprop
 mkdir -p $work
 
@@ -31,9 +31,14 @@ cell = re.sub(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", driver.group(0), count=1
 open(target, "w").write(text[:driver.start()] + cell + text[driver.end():])
 PY
 
-# Run the check, which must fail
+# Run the check, which must fail in the simulation itself
+rm -rf $work/run
 if python3 scripts/xprop_sim.py --netlist $work/cut.v --top rfi_band --work $work/run; then
     echo "selftest: FAIL: the four-state simulation passed a netlist with a control flop out of reset"
+    exit 1
+fi
+if ! grep -q "XPROP FAIL" $work/run/sim.log 2>/dev/null; then
+    echo "selftest: FAIL: the check failed before its simulation judged the unreset flop"
     exit 1
 fi
 echo "selftest: PASS: the four-state simulation failed on the unreset flop, as it must"

@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -126,11 +127,11 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="netlist of a partition below the top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--cycles", type=int, default=400)
-    parser.add_argument("--simulator", default=os.environ.get("POPPY"), help="simulator command (POPPY)")
-    parser.add_argument("--threads", default=os.environ.get("THREADS", "4"))
+    parser.add_argument("--simulator", default=os.environ.get("SIMULATOR"),
+                        help="netlist simulation command that takes a file list and the top (SIMULATOR)")
     args = parser.parse_args()
     if not args.simulator:
-        fail("no simulator command: set POPPY or give --simulator")
+        fail("no simulator command: set SIMULATOR or give --simulator")
 
     # Read the ports
     for path in [args.netlist] + args.partition:
@@ -156,8 +157,7 @@ def main():
     files = work / "files.f"
     files.write_text("\n".join([str(bench), str(stubs), args.netlist] + args.partition
                                + ["-v " + str(path) for path in cell_models]) + "\n")
-    command = [args.simulator, "sim", "-f", str(files), "--top", "xprop_tb", "-nospecify",
-               "--threads", str(args.threads)]
+    command = shlex.split(args.simulator) + [str(files), "xprop_tb", "1", "1"]
     print("xprop: " + " ".join(command))
     log = work / "sim.log"
     with open(log, "w") as stream:
