@@ -45,15 +45,17 @@ $(BUILD)/rfi_band/final.gds: $(BUILD)/rfi_band/stamps/gds
 	    $(addprefix --gds ,$(PARTITION_GDS)) --out $@ > $(BUILD)/rfi_band/11_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/rfi_band/11_gds.log; exit 1; }
 
-# Write the views from the routed database, one corner a session
+# Write the views from the routed database with extracted wires, one corner a session
 # The views script reads the placed stage by name, so it runs in a folder where that name is the final database.
 $(BUILD)/rfi_band/stamps/routed_views: $(BUILD)/rfi_band/final.odb FORCE
-	$(call stamp,$(BUILD)/rfi_band/stamps/routed_views,$(BUILD)/rfi_band/final.odb $(BACKEND_SHARED) flow/rfi_band/views.tcl flow/rfi_band/routed_views.tcl)
+	$(call stamp,$(BUILD)/rfi_band/stamps/routed_views,$(BUILD)/rfi_band/final.odb $(BACKEND_SHARED) flow/rfi_band/extract.tcl flow/rfi_band/views.tcl flow/rfi_band/routed_views.tcl)
 
-$(ROUTED_VIEWS) &: $(BUILD)/rfi_band/stamps/routed_views
+$(ROUTED_VIEWS) $(BUILD)/rfi_band/routed/rfi_band.spef &: $(BUILD)/rfi_band/stamps/routed_views
 	@echo "routed views: rfi_band"
 	@mkdir -p $(BUILD)/rfi_band/routed
 	ln -sf ../final.odb $(BUILD)/rfi_band/routed/6_detail_place.odb
+	LEVEL=rfi_band BUILD_DIR=$(BUILD)/rfi_band/routed $(LAYOUT) flow/rfi_band/extract.tcl \
+	    > $(BUILD)/rfi_band/routed/extract.log 2>&1 || { tail -20 $(BUILD)/rfi_band/routed/extract.log; exit 1; }
 	for corner in slow typ fast; do \
 	    CORNER=$$corner LEVEL=rfi_band BUILD_DIR=$(BUILD)/rfi_band/routed $(LAYOUT) flow/rfi_band/routed_views.tcl \
 	        > $(BUILD)/rfi_band/routed/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/rfi_band/routed/views_$$corner.log; exit 1; }; \
