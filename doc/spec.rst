@@ -328,11 +328,256 @@ Every other partition port is registered on both sides and gets half a period.
 Size
 ----
 
-The tile depth D is the parameter that moves the partition's size most, through the flag map and the
-widening multiplexers. The first synthesis of the full partition gave 23,234 cells at D = 8 and 21,234 at
-D = 4 (slow corner, before scan). The plan's estimate is 17,000, so D is 4, the depth nearest to it. The
-window rule Wt ≤ D − 2 still allows the full widening of two slots. Synthesis runs are recorded in the run
-records.
+Both levels are synthesized flat, and sign-off counts the cells of that netlist. The partition has 21,230
+cells at D = 4, against the estimate of 17,000 in the Moraine-RFI requirements, and the top has 23,013 cells
+of its own, against 14,000. SRAM macros are not counted as cells. Both levels stay within their locked cell
+limits.
+
+The flat netlist does not tell which unit a gate belongs to, so ``make size-breakdown`` synthesizes each
+level a second time with every module kept and writes ``runs/size_breakdown.csv``. That run optimizes across
+module borders as the flat run does and only then groups the cells by module, and it leaves the sign-off
+netlist as it is. It also checks that both netlists hold the same registers under the same names. The
+tables below come from that run on the RTL of commit 762d488, whose flat netlists are identical to those of
+the clean build. Share is a unit's part of the sum of units, and cell area is the standard-cell area in the
+slow-corner Liberty, without macros.
+
+.. list-table:: Partition ``rfi_band`` by unit, D = 4
+   :header-rows: 1
+
+   * - Unit
+     - Content
+     - Cells
+     - Buffers
+     - Flops
+     - Cell area (um²)
+     - Share
+   * - ``u_tester``
+     - Kurtosis and power tests
+     - 12,462
+     - 226
+     - 947
+     - 156,057
+     - 58.5%
+   * - ``u_drain/u_flagger``
+     - Flag map and widening
+     - 3,457
+     - 307
+     - 604
+     - 55,538
+     - 16.2%
+   * - ``u_drain``
+     - Tile buffer control and re-integration
+     - 1,373
+     - 123
+     - 353
+     - 26,306
+     - 6.4%
+   * - ``u_detector``
+     - Power, power squared and pulse blank
+     - 1,252
+     - 20
+     - 138
+     - 17,503
+     - 5.9%
+   * - ``u_bist``
+     - Memory BIST with two March C- engines
+     - 1,036
+     - 44
+     - 255
+     - 19,675
+     - 4.9%
+   * - ``u_accumulator``
+     - S1 and S2 accumulation, with both SRAM wrappers
+     - 627
+     - 71
+     - 200
+     - 13,856
+     - 2.9%
+   * - ``u_regs``
+     - Configuration and status registers
+     - 456
+     - 14
+     - 166
+     - 10,910
+     - 2.1%
+   * - ``u_slot``
+     - Slot boundaries and completeness
+     - 298
+     - 2
+     - 72
+     - 5,548
+     - 1.4%
+   * - ``rfi_band``
+     - Input port registers and links between units
+     - 256
+     - 54
+     - 53
+     - 4,008
+     - 1.2%
+   * - ``u_drain/u_tile_v``, ``u_drain/u_tile_h``
+     - Tile SRAM wrappers with their read registers
+     - 94
+     - 24
+     - 64
+     - 3,366
+     - 0.4%
+   * - ``u_reset_sync``
+     - Reset synchronizer
+     - 2
+     - 0
+     - 2
+     - 98
+     - 0.0%
+   * - Sum of units
+     -
+     - 21,313
+     - 885
+     - 2,854
+     - 312,865
+     - 100%
+   * - Sign-off netlist
+     -
+     - 21,230
+     - 802
+     - 2,854
+     - 312,260
+     -
+
+.. list-table:: Top ``moraine`` by unit, own cells
+   :header-rows: 1
+
+   * - Unit
+     - Content
+     - Cells
+     - Buffers
+     - Flops
+     - Cell area (um²)
+     - Share
+   * - ``u_datapath/g_lane[0..3].u_lane``
+     - Four fusion lanes of 4,036 to 4,057 cells
+     - 16,177
+     - 426
+     - 2,040
+     - 232,330
+     - 70.2%
+   * - ``u_datapath/u_long_integration``
+     - Long integration, with its SRAM wrapper
+     - 2,090
+     - 128
+     - 560
+     - 41,163
+     - 9.1%
+   * - ``u_datapath/u_result_buffer``
+     - Result double buffer and east stream, with its SRAM wrapper
+     - 1,851
+     - 121
+     - 414
+     - 32,938
+     - 8.0%
+   * - ``u_core_regs``
+     - Top registers and run control
+     - 853
+     - 54
+     - 188
+     - 15,306
+     - 3.7%
+   * - ``u_top_bist``
+     - BIST control and its March C- engine
+     - 837
+     - 50
+     - 178
+     - 14,902
+     - 3.6%
+   * - ``u_datapath/u_fusion``
+     - Cross-band test and flag return
+     - 440
+     - 11
+     - 55
+     - 6,368
+     - 1.9%
+   * - ``u_tap``
+     - Test access port
+     - 275
+     - 11
+     - 92
+     - 6,091
+     - 1.2%
+   * - ``u_ring_node``
+     - Register ring node
+     - 267
+     - 0
+     - 81
+     - 5,723
+     - 1.2%
+   * - ``u_datapath``
+     - Links between the datapath units
+     - 152
+     - 18
+     - 1
+     - 1,196
+     - 0.7%
+   * - ``moraine``
+     - Links between units
+     - 100
+     - 26
+     - 0
+     - 756
+     - 0.4%
+   * - ``u_ring_bridge``
+     - Core side of the ring crossing
+     - 7
+     - 0
+     - 4
+     - 223
+     - 0.0%
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``, ``u_tap_reset_sync``
+     - Reset synchronizers
+     - 6
+     - 0
+     - 6
+     - 294
+     - 0.0%
+   * - Sum of units
+     -
+     - 23,055
+     - 845
+     - 3,619
+     - 357,292
+     - 100%
+   * - Sign-off netlist
+     -
+     - 23,013
+     - 804
+     - 3,619
+     - 356,989
+     -
+
+The units add up to 83 more cells than the partition's sign-off netlist and 42 more than the top's. At the
+partition all 83 are buffers that the run by unit places at the ports of kept modules. At the top 41 are
+such buffers and one is an inverter. The logs of the two runs give the same count for every other cell
+type, so each unit's figure is its part of the sign-off netlist to within its border buffers. The count
+without buffers in the RTL freeze section also leaves out the two tie cells of each level.
+
+The partition is over its estimate because of the tester, which alone holds 12,462 cells, nearly three
+quarters of the estimate for the whole partition. It tests one (channel, polarization) in every cycle of the
+test pass, so no product can share hardware across cycles, and the exact comparison of M · S2 · 2^k · 4096
+with K_hi · S1² and K_lo · S1² needs wide products. These are S1² from three 13 by 13 bit products, M · S2
+from two 11 by 16 bit products, and K_hi · S1² and K_lo · S1² from four 16 by 13 bit products each, about
+2,500 partial-product bits in all, two thirds of them in the two bounds. A 70-bit shift and two 70-bit
+compares follow. The flag map and its widening come second and are the units that D moves. At D = 8 the
+first synthesis counted 2,000 more cells (run r01), so D is 4, the smallest accepted depth. The window rule
+Wt ≤ D − 2 still allows the full widening of two slots. The tester does not depend on D, so no accepted depth
+brings the partition down to 17,000.
+
+The top is over its estimate because of the fusion lanes, whose 16,177 cells alone are more than the
+estimate for the whole top. Each lane takes one report entry a cycle at the full 26-bit width of S1 and holds
+510 flops: the report registers, each entry's 34-bit cross-polarization product, the V entry held for its H,
+a window of five 27-bit channel sums for the neighbours at ±2, the 29-bit neighbour sum and centre multiple,
+and the store of 64 flags. Each lane also has an 8 by 26 bit multiplier for the cross-polarization test, an
+8 by 29 bit multiplier for the cross-frequency test and three compares of 34 to 37 bits. Long integration
+and the result buffer add 3,941 cells around their SRAMs, for the registers of the four ``rei_`` streams, the
+48-bit sums and 16-bit counts and the scaling and saturation of each result half. The cross-band test,
+registers, BIST, the test port, the ring and the links hold the other 2,937 cells.
 
 RTL freeze
 ----------
