@@ -1,38 +1,51 @@
-# Project checks beside sign-off: scan shift, reset from X, flat timing, IR drop and current density
+# Project checks beside sign-off: scan shift, reset from X, BIST, flat timing, IR drop and current density
 
 CHECKS ?= $(BUILD)/checks
 PYTHON ?= python3
 PARTITION_FINAL ?= $(BUILD)/rfi_band/final.v
 TOP_FINAL ?= $(BUILD)/moraine/final.v
-PARTITION_SIGNOFF ?= $(BUILD)/signoff/rfi_band
-TOP_SIGNOFF ?= $(BUILD)/signoff/moraine
+PARTITION_SIGNOFF ?= $(SIGNOFF_OUT)/rfi_band
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/moraine
 PARTITION_DEF ?= $(BUILD)/rfi_band/final.def
 TOP_DEF ?= $(BUILD)/moraine/final.def
 
+# Physical views of the grid check: every cell and macro pin on a supply net is part of the grid
+IR_EM_VIEWS = --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    --lef $(BUILD)/rfi_band/rfi_band.lef
+
 .PHONY: checks check-scan check-scan-rfi_band check-scan-moraine check-xprop check-xprop-rfi_band check-xprop-moraine
-.PHONY: check-flat-timing check-ir-em checks-selftest
+.PHONY: check-bist check-flat-timing check-ir-em checks-selftest
 
 # Shift a pattern through every chain
 check-scan-rfi_band:
-	POPPY=$(POPPY) $(PYTHON) scripts/scan_shift_sim.py --netlist $(PARTITION_FINAL) --top rfi_band \
+	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py --netlist $(PARTITION_FINAL) --top rfi_band \
 	    --chain-log $(BUILD)/rfi_band/5_scan_stitch.log --work $(CHECKS)/scan_rfi_band
 
 check-scan-moraine:
-	POPPY=$(POPPY) $(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_FINAL) --top moraine \
+	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_FINAL) --top moraine \
 	    --partition $(PARTITION_FINAL) --chain-log $(BUILD)/moraine/5_scan_stitch.log --work $(CHECKS)/scan_moraine
 
 check-scan: check-scan-rfi_band check-scan-moraine
 
 # Reset from an unknown start and watch the control outputs
 check-xprop-rfi_band:
-	POPPY=$(POPPY) $(PYTHON) scripts/xprop_sim.py --netlist $(PARTITION_FINAL) --top rfi_band \
+	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py --netlist $(PARTITION_FINAL) --top rfi_band \
 	    --work $(CHECKS)/xprop_rfi_band
 
 check-xprop-moraine:
-	POPPY=$(POPPY) $(PYTHON) scripts/xprop_sim.py --netlist $(TOP_FINAL) --top moraine \
+	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py --netlist $(TOP_FINAL) --top moraine \
 	    --partition $(PARTITION_FINAL) --work $(CHECKS)/xprop_moraine
 
 check-xprop: check-xprop-rfi_band check-xprop-moraine
+
+# Run memory BIST on both levels' final netlists, clean and with a fault in each macro
+check-bist:
+	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/bist_netlist_sim.py --top-netlist $(TOP_FINAL) \
+	    --partition-netlist $(PARTITION_FINAL) --work $(CHECKS)/bist
 
 # Time the whole chip flat, one corner and mode a session
 # Setup is judged at the slow corner and hold at the fast one; every session runs before the verdict.
@@ -55,15 +68,16 @@ check-flat-timing:
 
 # Add the levels' drops and hold every supply segment to its current limit
 check-ir-em:
-	$(PYTHON) scripts/ir_em_check.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(PYTHON) scripts/ir_em_check.py $(IR_EM_VIEWS) \
 	    --level rfi_band:$(PARTITION_SIGNOFF):$(PARTITION_DEF) --level moraine:$(TOP_SIGNOFF):$(TOP_DEF)
 
-checks: check-scan check-xprop check-flat-timing check-ir-em
+checks: check-scan check-xprop check-bist check-flat-timing check-ir-em
 
 # Show each check failing on its bad input
 checks-selftest:
-	POPPY=$(POPPY) sh scripts/selftest_scan_shift_sim.sh $(PARTITION_FINAL)
-	POPPY=$(POPPY) sh scripts/selftest_xprop_sim.sh $(PARTITION_FINAL)
+	SIMULATOR="$(SIMULATOR)" sh scripts/selftest_scan_shift_sim.sh $(PARTITION_FINAL)
+	SIMULATOR="$(SIMULATOR)" sh scripts/selftest_xprop_sim.sh $(PARTITION_FINAL)
+	SIMULATOR="$(SIMULATOR)" sh scripts/selftest_bist_netlist_sim.sh $(PARTITION_FINAL)
 	LAYOUT="$(LAYOUT)" BUILD=$(BUILD) TOP_SPEF_DIR=$(TOP_SIGNOFF) PARTITION_SPEF_DIR=$(PARTITION_SIGNOFF) \
 	    sh scripts/selftest_flat_timing.sh
 	sh scripts/selftest_ir_em_check.sh
