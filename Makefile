@@ -120,6 +120,8 @@ include flow/backend.mk
 
 # Project checks beside sign-off
 include scripts/checks.mk
+include scripts/size.mk
+include flow/handoff.mk
 
 # Hand the routed partition's abstract and timing views to the top
 $(PARTITION_VIEWS) &: $(ROUTED_VIEWS)
@@ -187,7 +189,7 @@ FORCE:
 
 # Rebuild both levels to GDS, run the whole sign-off of each and the project's own checks
 # The partition runs first, because the top's levels check reads its verdict.
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
 signoff: backend-rfi_band backend-moraine
 	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/rfi_band
 	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/moraine

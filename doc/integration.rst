@@ -1,0 +1,745 @@
+Moraine-RFI integration guide
+=============================
+
+Moraine-RFI is delivered to the chip as one hard block, ``moraine``, built in IHP SG13G2 at 115.2 MHz. The
+block contains four copies of the band partition ``rfi_band`` around a horizontal spine that holds the top's
+own logic and its two 512x64 SRAMs. Its signal pins sit on the die edges, its supply enters through its own
+TopMetal2 straps, and it is timed as a black box through its Liberty views. This guide gives what you need to
+place, power, clock, constrain and test the block. Ports, packets and registers are specified in the
+Moraine-RFI interface document, and behaviour in the Moraine-RFI specification.
+
+Figures in this guide come from run r05 clean (commit 8458eed), whose whole sign-off runs are
+``rfi_band-clean`` and ``moraine-clean``. The partition passes sign-off. The top does not yet, because one
+gate-level bench run fails, so the design as a whole is not signed off. The release run will replace these
+figures, and none of them is final.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle with every layer from Metal1 to TopMetal2 obstructed over its whole area. Its
+abstract declares no symmetry, so place it in orientation N, for which the pin edges below hold. The
+partitions sit in two rows of two, with 40 um channels between them and a 20 um margin to the die edge,
+and the spine runs east to west between the rows.
+
+.. generated outline begin
+.. Written by scripts/handoff_tables.py from the routed top's DEF and the top's sign-off configuration; do not edit by hand.
+
+The die is 3,019.68 × 2,457.00 um, with its origin at the south-west corner. The hard instances are placed as follows (origin of the placed instance, in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 12 12 12
+
+   * - Instance
+     - Master
+     - x
+     - y
+     - Orientation
+   * - ``u_band0``
+     - ``rfi_band``
+     - 20.16
+     - 1500.66
+     - N
+   * - ``u_band1``
+     - ``rfi_band``
+     - 20.16
+     - 22.68
+     - FS
+   * - ``u_band2``
+     - ``rfi_band``
+     - 1529.76
+     - 1500.66
+     - FN
+   * - ``u_band3``
+     - ``rfi_band``
+     - 1529.76
+     - 22.68
+     - S
+   * - ``u_datapath.u_long_integration.u_memory.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2205.04
+     - 966.34
+     - FS
+   * - ``u_datapath.u_result_buffer.u_memory.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2205.04
+     - 1299.32
+     - N
+
+.. generated outline end
+
+Pins
+----
+
+Every signal pin is on Metal2 to Metal5, at a minimum spacing of 0.84 um. The sample streams and pulse-blank
+outputs are on the west edge, next to the channelizers, and the result stream is on the east edge. The clock,
+reset, register ring, test port and scan pins come in at the south edge through the channel between
+``u_band1`` and ``u_band3``. Coordinates below are the pin centres along the edge, in um from the die's
+south-west corner.
+
+.. generated pins begin
+.. Written by scripts/handoff_tables.py from the routed top's DEF and the top's sign-off configuration; do not edit by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 10 12 12
+
+   * - Edge
+     - Pins
+     - Dir
+     - Layer
+     - From (um)
+     - To (um)
+   * - east
+     - ``res_data[63:0]``
+     - output
+     - Metal3, Metal5
+     - 1193.64
+     - 1278.48
+   * - east
+     - ``res_last``
+     - output
+     - Metal3
+     - 1242.36
+     - 1242.36
+   * - east
+     - ``res_valid``
+     - output
+     - Metal3
+     - 1245.72
+     - 1245.72
+   * - east
+     - ``res_ready``
+     - input
+     - Metal3
+     - 1246.56
+     - 1246.56
+   * - south
+     - ``rng_in_data[7:0]``
+     - input
+     - Metal2, Metal4
+     - 1492.80
+     - 1503.36
+   * - south
+     - ``scan_in[20:0]``
+     - input
+     - Metal2, Metal4
+     - 1493.76
+     - 1523.52
+   * - south
+     - ``scan_out[20:0]``
+     - output
+     - Metal2, Metal4
+     - 1498.56
+     - 1519.68
+   * - south
+     - ``rng_in_valid``
+     - input
+     - Metal4
+     - 1501.44
+     - 1501.44
+   * - south
+     - ``scan_en``
+     - input
+     - Metal4
+     - 1504.32
+     - 1504.32
+   * - south
+     - ``rng_rst_n``
+     - input
+     - Metal2
+     - 1505.28
+     - 1505.28
+   * - south
+     - ``clk``
+     - input
+     - Metal2
+     - 1509.12
+     - 1509.12
+   * - south
+     - ``rng_clk``
+     - input
+     - Metal4
+     - 1510.08
+     - 1510.08
+   * - south
+     - ``rng_out_valid``
+     - output
+     - Metal2
+     - 1510.08
+     - 1510.08
+   * - south
+     - ``rst_n``
+     - input
+     - Metal2
+     - 1511.04
+     - 1511.04
+   * - south
+     - ``test_mode``
+     - input
+     - Metal4
+     - 1511.04
+     - 1511.04
+   * - south
+     - ``tck``
+     - input
+     - Metal2
+     - 1519.68
+     - 1519.68
+   * - south
+     - ``tdi``
+     - input
+     - Metal4
+     - 1520.64
+     - 1520.64
+   * - south
+     - ``tdo``
+     - output
+     - Metal2
+     - 1520.64
+     - 1520.64
+   * - south
+     - ``tms``
+     - input
+     - Metal4
+     - 1521.60
+     - 1521.60
+   * - south
+     - ``trst_n``
+     - input
+     - Metal2
+     - 1521.60
+     - 1521.60
+   * - south
+     - ``rng_out_data[7:0]``
+     - output
+     - Metal2, Metal4
+     - 1524.48
+     - 1527.36
+   * - west
+     - ``smp1_data[15:0]``
+     - input
+     - Metal3, Metal5
+     - 966.84
+     - 974.40
+   * - west
+     - ``smp3_data[15:0]``
+     - input
+     - Metal3, Metal5
+     - 966.84
+     - 981.96
+   * - west
+     - ``pblank[3:0]``
+     - output
+     - Metal3, Metal5
+     - 967.68
+     - 1490.16
+   * - west
+     - ``smp1_first``
+     - input
+     - Metal5
+     - 973.56
+     - 973.56
+   * - west
+     - ``smp1_valid``
+     - input
+     - Metal5
+     - 974.40
+     - 974.40
+   * - west
+     - ``smp3_first``
+     - input
+     - Metal5
+     - 981.12
+     - 981.12
+   * - west
+     - ``smp3_valid``
+     - input
+     - Metal5
+     - 981.96
+     - 981.96
+   * - west
+     - ``smp2_first``
+     - input
+     - Metal5
+     - 1475.04
+     - 1475.04
+   * - west
+     - ``smp2_valid``
+     - input
+     - Metal3
+     - 1475.04
+     - 1475.04
+   * - west
+     - ``smp2_data[15:0]``
+     - input
+     - Metal3, Metal5
+     - 1475.88
+     - 1481.76
+   * - west
+     - ``smp0_first``
+     - input
+     - Metal5
+     - 1482.60
+     - 1482.60
+   * - west
+     - ``smp0_valid``
+     - input
+     - Metal3
+     - 1482.60
+     - 1482.60
+   * - west
+     - ``smp0_data[15:0]``
+     - input
+     - Metal3, Metal5
+     - 1483.44
+     - 1489.32
+
+.. generated pins end
+
+The tables in this guide that come from the layout are written by ``make integration-tables``, which reads
+``$(BUILD)/moraine/final.def`` and the top's sign-off configuration. They were generated from the layout of
+run r05 clean.
+
+Power
+-----
+
+The block has one supply (``VDD``) and one ground (``VSS``) at 1.2 V. Inside it, each partition has Metal5
+horizontal straps, denser over its accumulator SRAMs, and TopMetal1 vertical straps that cover at least 20%
+of its width per rail. The top adds Metal1 rails and Metal5 straps for the spine's cells, a Metal5 grid over
+its two SRAMs and TopMetal1 straps in the spine, channels and margins. Horizontal TopMetal2 straps run across
+the whole die and join every TopMetal1 strap that they cross. These TopMetal2 straps are the block's supply
+pins.
+
+.. generated supply begin
+.. Written by scripts/handoff_tables.py from the routed top's DEF and the top's sign-off configuration; do not edit by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 10 10 18 18
+
+   * - Rail
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres, y (um)
+     - Span, x (um)
+   * - ``VDD``
+     - TopMetal2
+     - 20
+     - 20.00
+     - 122.44
+     - 95.90 to 2422.26
+     - 0.00 to 3019.68
+   * - ``VSS``
+     - TopMetal2
+     - 20
+     - 20.00
+     - 122.44
+     - 34.68 to 2361.04
+     - 0.00 to 3019.68
+
+.. generated supply end
+
+You must bring each rail to five taps on the outermost TopMetal2 straps, three on the north strap and two on
+the south strap. These are the points that sign-off used as ideal sources, so your grid must land on them
+directly. TopMetal2 is the top metal of the process, so your supply straps join the
+block's on TopMetal2 itself and overlap the strap at each tap. The straps also reach the west and east die
+edges, but a connection there was not analysed.
+
+.. generated taps begin
+.. Written by scripts/handoff_tables.py from the routed top's DEF and the top's sign-off configuration; do not edit by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15
+
+   * - Rail
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal2
+     - 503.28
+     - 2422.26
+   * - ``VDD``
+     - TopMetal2
+     - 1509.84
+     - 2422.26
+   * - ``VDD``
+     - TopMetal2
+     - 2516.40
+     - 2422.26
+   * - ``VDD``
+     - TopMetal2
+     - 754.92
+     - 95.90
+   * - ``VDD``
+     - TopMetal2
+     - 2264.76
+     - 95.90
+   * - ``VSS``
+     - TopMetal2
+     - 503.28
+     - 2361.04
+   * - ``VSS``
+     - TopMetal2
+     - 1509.84
+     - 2361.04
+   * - ``VSS``
+     - TopMetal2
+     - 2516.40
+     - 2361.04
+   * - ``VSS``
+     - TopMetal2
+     - 754.92
+     - 34.68
+   * - ``VSS``
+     - TopMetal2
+     - 2264.76
+     - 34.68
+
+.. generated taps end
+
+The specification's drop limit is 2% per rail at 1.25 times the peak power of the full-rate workload,
+counted from the taps inward. The block shares it between its levels as 1.2% for the top and 0.4% for a
+partition at peak power, which is 2% in all at 1.25 times peak. The drop of your own grid up to the taps is
+not part of it, and is yours to budget. The measured drops are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst static drop, top, 1.25 times peak
+     - 0.133% (1.60 mV)
+     - moraine-clean
+   * - Worst static drop, partition, 1.25 times peak
+     - 0.030% (0.36 mV)
+     - rfi_band-clean
+   * - Drop of both levels added, 1.25 times peak
+     - 0.163% (1.96 mV), against 2%
+     - moraine-clean and rfi_band-clean
+   * - Power on the workload, typical corner
+     - 155 mW for the top with its SRAMs, 32.4 mW for each partition
+     - moraine-clean, rfi_band-clean
+
+Keep-outs
+---------
+
+The block's abstract obstructs Metal1 to TopMetal2 over the whole die, so you must not route over it. Leave
+the pin edges free of blockages so that each pin can be reached on its own layer. Inside the block, the
+placed cells keep a 10 um halo around every SRAM and partition. No keep-out reaches outside the die.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other and must run without stopping. In shift mode the tester
+drives ``clk`` and ``rng_clk`` at the test clock's rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function and BIST
+     - Shift
+     - Domain
+   * - ``clk``
+     - 8.68 ns (115.2 MHz)
+     - 50 ns
+     - Partitions, core registers, fusion, long integration, results, memory BIST
+   * - ``rng_clk``
+     - 40 ns (25 MHz)
+     - 50 ns
+     - Register ring node
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - 50 ns
+     - Test access port
+
+The constraints give every clock 260 ps of setup uncertainty and 50 ps of hold uncertainty, with 5% OCV on
+cells and nets. Port budgets count from the mean clock arrival at the block's registers, so your own clock
+tree only has to deliver each clock to its pin.
+
+Each reset is active low, asserts asynchronously and is released through a two-stage synchronizer in its
+own domain. Every reset must be held low for at least 200 ns, which is four periods of ``tck``. The reset
+wire inside the block is bounded to 4.3 ns from the pin (25 ns in shift mode). In test mode the raw reset
+pins drive every register's clear directly, so the tester controls them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - What it resets alone
+   * - ``rst_n``
+     - ``clk``, and every partition through its own synchronizer
+     - 200 ns
+     - Core registers, partitions, result stream and a running BIST
+   * - ``rng_rst_n``
+     - ``rng_clk``
+     - 200 ns
+     - Register ring node
+   * - ``trst_n``
+     - ``tck``
+     - 200 ns
+     - Test access port
+
+Port budgets
+------------
+
+Each budget is the external delay that the block's constraints assume at the pin, counted from the mean
+clock arrival at its registers. Your side must deliver inputs no later than the input delay and take outputs
+no earlier than the period minus the output delay. The budgeted inputs of each mode are assumed to be driven
+by an ``sg13g2_buf_2`` (the sample, result-ready, ring and test-port inputs in function and BIST modes, and
+the test-port, scan enable, test mode and scan inputs in shift mode), every other input by an
+``sg13g2_buf_4``, and every output drives 20 fF.
+
+.. list-table:: Top ports in function and BIST modes
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``smpB_valid``, ``smpB_first``, ``smpB_data``
+     - ``clk``
+     - 5.6
+     -
+   * - ``pblank``
+     - ``clk``
+     -
+     - 5.6
+   * - ``res_ready``
+     - ``clk``
+     - 3.9
+     -
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - ``clk``
+     -
+     - 3.9
+   * - ``rng_in_valid``, ``rng_in_data``
+     - ``rng_clk``
+     - 20
+     -
+   * - ``rng_out_valid``, ``rng_out_data``
+     - ``rng_clk``
+     -
+     - 20
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 25
+     -
+   * - ``tdo``
+     - ``tck``
+     -
+     - 25
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 4.34
+     - 4.34
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``rng_clk``
+     - 20
+     - 20
+
+In shift mode ``scan_in`` and ``scan_out`` get 25 ns, the ring ports get 25 ns of the 50 ns shift period
+and the other ports keep the delays above. The resets have no budget of their own. Each is timed from the
+edge of its own clock and bounded to 4.3 ns inside the block.
+
+``tdo`` is launched on the rising edge of ``tck``, half a cycle earlier than IEEE 1149.1 asks, so that the
+25 ns output budget leaves half a period. Capture it on the next rising edge.
+
+The partition ports are inside the block and need no action from you. They are listed so that you can judge
+the crossings of the spine. The sample inputs reach the block's pins 5.6 ns after the edge, and ``pblank``
+must leave them 5.6 ns before the next, which leaves 3.08 ns, or 35% of the period, for each crossing of the
+spine and the partition's port logic. The top takes 1.6 ns of it for up to 2.4 mm of buffered wire, and the
+partition keeps 1.48 ns. Every other partition port is registered on both sides and gets half a period.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ns)
+     - Output delay (ns)
+     - Left inside the partition (ns)
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - 7.2
+     -
+     - 1.48
+   * - ``pblank``
+     -
+     - 7.2
+     - 1.48
+   * - ``cfg_``, ``run``, ``slot_strobe``, ``fus_``, ``rei_ready``, ``bist_start``
+     - 4.3
+     -
+     - 4.38
+   * - ``cfg_ack``, ``cfg_rdata``, ``rpt_``, ``rei_``, ``bist_done``, ``bist_fail``
+     -
+     - 4.3
+     - 4.38
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 25
+     - 25
+     - 25
+
+The hand-off holds both tables port by port and mode by mode, with drivers and loads, as
+``budgets/moraine_ports.txt`` and ``budgets/rfi_band_ports.txt``.
+
+Scan
+----
+
+Every flop is on a scan chain except those of the test access port. Each chain holds flops of one clock and
+one edge, and shifts on the rising edge. The clock gates are the library's latch-based ``sg13g2_slgcp_1``,
+with ``scan_en`` on their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - 0 to 15, chain 4B+i being chain i of ``u_bandB``
+     - ``clk``
+     - 713, 714, 713, 714 for chains i = 0 to 3 of every partition
+   * - 16 to 19
+     - ``clk``
+     - 860, 861, 860, 861
+   * - 20
+     - ``rng_clk``
+     - 83
+
+The chain lengths are those of run r05 clean, read from the scan stitching log of each level. The longest
+chain takes 861 shift cycles, 43.05 us at 20 MHz.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and drive ``clk`` and ``rng_clk`` at 20 MHz.
+``test_mode`` selects the raw reset pins over the synchronizers and holds every SRAM enable low, so the
+SRAMs are neither read nor written. It is static and must change only while the design is idle. For
+function and BIST, hold both low.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- with two data backgrounds on all 18 SRAMs, and adds a pass on each two-port SRAM
+that writes one address while it reads another. You control it through the test access port. Before you
+start it, stop any run (``RUN`` low) and wait for ``BUSY`` to fall, and keep ``test_mode`` low, because a BIST
+run in test mode fails every macro.
+
+#. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
+#. Shift 0x8 (BIST_START) into the 4-bit instruction register.
+#. Shift a single 1 into the data register and pass Update-DR. This requests the run.
+#. Wait at least eight ``tck`` cycles, then shift 0x9 (BIST_STATUS) into the instruction register.
+#. Capture and shift out the 21-bit status, least significant bit first, until DONE is set.
+
+Each partition's engine takes 31,258 ``clk`` cycles from its start to its done, about 271 us at 115.2 MHz,
+and all four run at once beside the top's engine. The status register holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - DONE, set when every engine has finished
+   * - [1]
+     - REFUSED, set when the start came while ``BUSY`` was set or a BIST run was active
+   * - [2]
+     - ACTIVE
+   * - [20:3]
+     - FAIL[17:0], one bit for each SRAM
+
+FAIL bit 4B+0 is band B's S1 accumulator SRAM, 4B+1 its S2 accumulator SRAM, 4B+2 its V tile SRAM and 4B+3
+its H tile SRAM. FAIL bit 16 is the long-integration SRAM and bit 17 the result SRAM. A set bit means that
+the SRAM read a value other than the one expected. A refused start leaves DONE and FAIL of the previous run.
+March C- overwrites every SRAM, which is harmless because a run writes every entry before it reads it.
+
+Views
+-----
+
+The hand-off is built with ``make handoff`` after ``make signoff``, from the same build folder
+(``BUILD``, ``build`` by default). It is written to ``$(BUILD)/handoff/`` and takes the parasitics and
+constraints from the sign-off folders under ``SIGNOFF_OUT`` (``build/signoff`` by default). You can name
+other sign-off folders with ``HANDOFF_SIGNOFF_RFI_BAND`` and ``HANDOFF_SIGNOFF_MORAINE``. The corners are
+slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, −40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made by
+   * - ``gds/moraine.gds``
+     - Top layout merged with the four partition copies, as sign-off checked it
+     - ``make backend-moraine``
+   * - ``lef/moraine.lef``
+     - Abstract of the top
+     - ``make views-moraine``
+   * - ``lib/moraine_CORNER.lib``
+     - Timing view of the top, function mode
+     - ``make views-moraine``
+   * - ``lef/rfi_band.lef``, ``lib/rfi_band_CORNER.lib``
+     - Abstract and timing views of the partition, as the top's sign-off read them
+     - ``make backend-rfi_band``
+   * - ``netlist/moraine.v``, ``netlist/rfi_band.v``
+     - Final netlists of both levels
+     - ``make backend-moraine backend-rfi_band``
+   * - ``spef/LEVEL_CORNER.spef``
+     - Sign-off's extracted parasitics of each level and corner
+     - ``make signoff``
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - The constraints of each mode as sign-off read them at each corner
+     - ``make signoff``
+   * - ``budgets/LEVEL_ports.txt``, ``.csv``
+     - Port budgets of each level, port by port and mode by mode
+     - ``make handoff``
+   * - ``ir_em/ir_em_check.txt``
+     - Drop of both levels and current density at 1.25 times peak
+     - ``make handoff``
+   * - ``ir_em/LEVEL/NET.log``, ``.voltage.csv``, ``.current.csv``
+     - Sign-off's drop report, node voltages and segment currents at peak
+     - ``make signoff``
+   * - ``summary.txt``, ``readback/``
+     - The read-back of every view and its figures
+     - ``make handoff``
+
+The timing views are written from the routed layouts with extracted parasitics, one corner per layout
+session, and without driving cells on the inputs. The constraints files are sign-off's own, with the clock
+reference pins of this layout resolved. Their capacitances are in fF and their times in ns, so set your
+timer's command units to match before you read them (``set_cmd_units -capacitance fF -time ns`` in OpenSTA).
+
+``make handoff`` reads every view back and fails on any mismatch. It checks that the partition's abstract and
+timing views are byte for byte those that the top's sign-off recorded, that the stream and both DEFs are the
+files that sign-off checked, that each abstract and timing view has the netlist's ports and the die size,
+and that delays fall from the slow to the fast view. It then times each level at each corner and mode in a
+layout session of its own, and fails on a loaded net without parasitics, a constraint message, or a worst
+slack more than 5 ps from sign-off's. Each mode has a session of its own, because the timer has no command
+that drops constraints and a second mode's file would add to the first. ``make handoff-selftest`` shows the
+read-back failing on a spoiled copy of the hand-off.
+
+The read-back was run on the layouts and sign-off runs of r05 clean. Every view passed, and the worst slacks
+matched sign-off's within 2 ps at both levels, every corner and every mode. The grid report failed, as
+described below.
+
+Estimates and open items
+------------------------
+
+* The top is not signed off. Its sign-off fails one gate-level bench run (``test=config``), as listed in
+  the sign-off's pending list.
+* Current density is not yet judged. On r05 clean the grid check gave every layer within its limit where it
+  could judge, with the worst at 33.6% of the allowed share (top, ``VDD``, Metal1). It failed because pieces
+  of sign-off's current files lie on no drawn shape of their layer (28,632 in the partition and 30,163 in
+  the top), so their widths are unknown.
+* The top's timing at sign-off reads the partitions through their timing views, so its slack is an
+  estimate. Flat timing across the hierarchy on the layouts of run r05 clean gave +0.064 ns of setup and
+  +0.060 ns of hold slack in every mode.
+* The top's timing views are for function mode. They leave out the bounds between clocks, which the model
+  cannot hold, so they can be tighter than the layout on those paths.
+* The power figures are at the typical corner on the workload, and the drop scales them by 1.25.
+* The top's sign-off leaves out the kit's extra DRC rules on its 3 mm die, as a release run does above
+  10,000 cells.
+* The top engine's BIST run time is not given in the specification. Memory BIST passes in simulation of the
+  final netlists of both levels (sign-off runs rfi_band-clean and moraine-clean).
