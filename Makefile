@@ -196,3 +196,17 @@ signoff: backend-rfi_band backend-moraine
 	$(MAKE) checks PARTITION_SIGNOFF=$(SIGNOFF_OUT)/rfi_band TOP_SIGNOFF=$(SIGNOFF_OUT)/moraine
 
 .PHONY: signoff
+
+# Hold both levels to the release bars, each in its own folder
+release-checks:
+	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band-release
+	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine-release
+
+# Run the kit's extra DRC rules once on the top's GDS
+# The top's configuration leaves them out, as a release does above 10,000 cells; this copy differs only in [decks].
+drc-extra-moraine:
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/moraine.toml > $(BUILD)/moraine-extra-drc.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/moraine-extra-drc.toml
+	$(SIGNOFF) run $(BUILD)/moraine-extra-drc.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(SIGNOFF_OUT)/moraine-extra-drc
+
+.PHONY: release-checks drc-extra-moraine

@@ -39,6 +39,12 @@ for level in rfi_band moraine; do
     step "signoff-$level" signoff_run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-$level
 done
 
+# Show the ring pass-through check failing on a node that takes a passing packet
+step "selftest-ring-pass" sh scripts/selftest_ring_pass.sh
+
+# Show the grid check failing on each bad grid
+step "selftest-ir-em" sh scripts/selftest_ir_em_check.sh
+
 # Lay out the partition through global placement and scan stitching
 # The stitch stage fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or a supply pin off its net, and the floorplan stage on a grid that leaves a supply pin open.
