@@ -190,9 +190,11 @@ FORCE:
 # Rebuild both levels to GDS, run the whole sign-off of each and the project's own checks
 # The partition runs first, because the top's levels check reads its verdict.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff: backend-rfi_band backend-moraine
-	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/rfi_band
-	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/moraine
+	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfi_band
+	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/moraine
 	$(MAKE) checks PARTITION_SIGNOFF=$(SIGNOFF_OUT)/rfi_band TOP_SIGNOFF=$(SIGNOFF_OUT)/moraine
 
 .PHONY: signoff
