@@ -62,15 +62,15 @@
     "instance": "dut.u_band0",
     "plusargs": [
       "+test=workload",
-      "+test=records +L=1",
-      "+test=records +L=3",
+      "+test=records +L=1 +sram_fault=2",
+      "+test=records +L=3 +sram_fault=3",
       "+test=stop",
       "+test=bands",
       "+test=config",
       "+test=bist",
       "+test=bist +sram_fault=9",
-      "+test=resets_ring +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=resets_bist +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=late +sram_fault=0 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=backpressure",
       "+test=wrap +max_ns=9000000"
     ],

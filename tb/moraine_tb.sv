@@ -352,11 +352,11 @@ module moraine_tb;
         $display("%0t: run started, strobe between cycles %0d and %0d, streams from cycle %0d", $time, strobe_early, strobe_late, cycle + 1);
     endtask
 
-    // Clear RUN in the middle of slot last_slot
-    task automatic stop_run(int last_slot);
+    // Clear RUN in slot last_slot, in its middle unless a number of spectra into it is given
+    task automatic stop_run(int last_slot, int into_slot = -1);
         int status;
         logic [31:0] value;
-        longint spectra = longint'(last_slot) * model.run.settings.m + model.run.settings.m / 2;
+        longint spectra = longint'(last_slot) * model.run.settings.m + ((into_slot < 0) ? model.run.settings.m / 2 : into_slot);
         while (source.grid < spectra * 128) @(posedge clk);
         access(1, 0, TOP_CONTROL, 32'd0, status, value);
         if (status != STATUS_OK) fail($sformatf("RUN clear refused with status %0d", status));
@@ -367,7 +367,7 @@ module moraine_tb;
     endtask
 
     // Let the streams pass the final boundary, wait for BUSY to fall and for the records
-    task automatic finish_run(bit allow_drops = 0, int expected_dropped = -1, bit check = 1);
+    task automatic finish_run(bit allow_drops = 0, int expected_dropped = -1, bit check = 1, bit check_late = 1);
         int waited_from = expected.size();
         int wait_cycles = 0;
         checked.delete();
@@ -392,7 +392,7 @@ module moraine_tb;
         end
         for (int b = 0; b < 4; b++) begin
             reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'(model.incomplete_count[b]), $sformatf("band %0d INCOMPLETE_SLOTS", b));
-            reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("band %0d LATE_SLOTS", b));
+            if (check_late) reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("band %0d LATE_SLOTS", b));
         end
         if (expected_dropped >= 0) reg_expect(0, TOP_DROPPED_RECORDS, 32'(expected_dropped), "DROPPED_RECORDS");
         model.run = null;
@@ -501,17 +501,22 @@ module moraine_tb;
     // BIST
     //------------------------------------------------------------------
 
+    localparam longint BIST_DONE_EARLIEST = 31_000;
+    localparam longint BIST_DONE_LATEST = 31_700;
+
     task automatic bist_status(output logic [20:0] value);
         tap.bist_status(value);
     endtask
 
-    // Start BIST, check the refusals while it runs, and wait for DONE
+    // Start BIST, check the refusals while it runs, its length, and wait for DONE
     task automatic bist_run(int fault_bit);
         logic [20:0] status;
         logic [31:0] value;
+        longint started;
         int polls = 0;
         $display("%0t: BIST start", $time);
         tap.bist_start();
+        started = cycle;
         #3000;
         bist_status(status);
         if (status[2:0] !== 3'b100 || status[20:3] !== 18'd0) fail($sformatf("BIST_STATUS 0x%06h after an accepted start", status));
@@ -523,6 +528,16 @@ module moraine_tb;
         #2000;
         bist_status(status);
         if (status[2:0] !== 3'b110) fail($sformatf("BIST_STATUS 0x%06h after a start while active", status));
+
+        // Read the status just before and just after the partitions' 31,258 cycles. DONE reaches the test
+        // port about 40 cycles after the partitions finish, and the status is captured about 70 cycles
+        // after each read begins.
+        while (cycle < started + BIST_DONE_EARLIEST) @(posedge clk);
+        bist_status(status);
+        if (status[0] !== 1'b0 || status[2] !== 1'b1) fail($sformatf("BIST_STATUS 0x%06h %0d cycles after the start, before BIST can end", status, cycle - started));
+        while (cycle < started + BIST_DONE_LATEST) @(posedge clk);
+        bist_status(status);
+        if (status[0] !== 1'b1) fail($sformatf("BIST_STATUS 0x%06h %0d cycles after the start, when BIST has ended", status, cycle - started));
         while (status[0] !== 1'b1 && polls < 200) begin
             #20000;
             polls++;
@@ -566,16 +581,19 @@ module moraine_tb;
         $display("FIGURE cycles %0d", cycle);
     endtask
 
-    // First and last records after reset, after a stop and after BIST
+    // First and last records after reset, after a stop and after BIST. A stuck cell of a tile macro may
+    // be given: it lies at an address that a depth of 4 never uses, so only BIST sees it.
     task automatic test_records();
         int l = 1;
+        int fault = sram_fault_pkg::selected_bit();
         void'($value$plusargs("L=%d", l));
+        if (fault >= 16 || (fault >= 0 && fault % 4 < 2)) fail($sformatf("records: FAIL bit %0d is not a tile macro, so the records would change", fault));
         set_integration(16, l);
         $display("records: L = %0d after reset", l);
         run_slots(2 * l, seed + 1, 0, 3);
         $display("records: after a stop");
         run_slots(2 * l, seed + 2, 0, 3);
-        bist_run(-1);
+        bist_run(fault);
         set_flagging();
         $display("records: after BIST");
         run_slots(2 * l, seed + 3, 900, 3);
@@ -963,6 +981,86 @@ module moraine_tb;
         run_slots(2, seed + 51);
     endtask
 
+    // Late slots, reached by overloading the long integration. M = 4 lies below the specified range:
+    // a slot then fills in 512 cycles while the four bands' values take 1,024 cycles to be taken, so
+    // the drains fall behind and slot 4, and in some bands slot 3, misses the deadline at the end of
+    // the test pass of slot n + 3. The run stops after slot 7, so that the last deadline is that of
+    // slot 4: later ones would pass while a late slot still waits, which never happens with M in
+    // range. Which slots are late rests on the drain's timing, and a word read after its tile
+    // position was written again has no defined power, so only the counts of the records are checked:
+    // a band's part of a record either has the model's counts or none at all, and LATE_SLOTS counts
+    // the latter. The stuck cell that +sram_fault may give changes only sums, and BIST must find it.
+    task automatic test_late();
+        int fault = sram_fault_pkg::selected_bit();
+        int late_parts [4] = '{0, 0, 0, 0};
+        int on_time_parts [4] = '{0, 0, 0, 0};
+        int waited = 0;
+        result_record got;
+        bist_run(fault);
+        set_integration(4, 1);
+        $display("%0t: late: 8 slots with M = 4", $time);
+        start_run(seed + 80, 0, 0);
+        stop_run(7, 1);
+        while (!model.run.finished()) @(posedge clk);
+        cycles(256);
+        source.halt();
+        wait_not_busy();
+        model.finish(expected);
+        while (sink.records.size() < expected.size() && waited < 20000) begin
+            cycles(100);
+            waited += 100;
+        end
+        cycles(600);
+        if (sink.records.size() != expected.size()) fail($sformatf("late: %0d records, expected %0d", sink.records.size(), expected.size()));
+
+        // Sort each band's part of each record into on time or late
+        while (sink.records.size() > 0 && expected.size() > 0) begin
+            got = sink.records.pop_front();
+            for (int b = 0; b < 4; b++) begin
+                bit same = 1;
+                bit empty = 1;
+                bit any_expected = 0;
+                for (int c = 0; c < 64; c++) begin
+                    logic [63:0] word = got.words[64 * b + c];
+                    logic [63:0] wanted = expected[0].words[64 * b + c];
+                    if (word[63:56] !== wanted[63:56] || word[31:24] !== wanted[31:24]) same = 0;
+                    if (word[63:56] !== 8'd0 || word[31:24] !== 8'd0) empty = 0;
+                    if (wanted[63:56] != 8'd0 || wanted[31:24] != 8'd0) any_expected = 1;
+                end
+                if (!any_expected) begin
+                    fail($sformatf("late: the model flags every cell of slot %0d band %0d, so a late slot cannot be told apart", expected[0].index, b));
+                end else if (same) begin
+                    on_time_parts[b]++;
+                end else if (empty) begin
+                    late_parts[b]++;
+                end else begin
+                    fail($sformatf("late: slot %0d band %0d has neither the model's counts nor every cell flagged", expected[0].index, b));
+                end
+            end
+            void'(expected.pop_front());
+        end
+        sink.records.delete();
+        expected.delete();
+
+        // Every band has early slots on time and later ones late, each counted
+        for (int b = 0; b < 4; b++) begin
+            $display("late: band %0d, %0d slots on time, %0d late", b, on_time_parts[b], late_parts[b]);
+            if (late_parts[b] == 0 || on_time_parts[b] == 0) fail($sformatf("late: band %0d has %0d slots on time and %0d late", b, on_time_parts[b], late_parts[b]));
+            reg_expect(4 + b, BAND_LATE_SLOTS, 32'(late_parts[b]), $sformatf("band %0d LATE_SLOTS", b));
+            reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'd0, $sformatf("band %0d INCOMPLETE_SLOTS", b));
+        end
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, "DROPPED_RECORDS");
+        model.run = null;
+
+        // LATE_SLOTS is cleared when the next run starts
+        set_integration(16, 1);
+        start_run(seed + 81, 0, 0);
+        cycles(40);
+        for (int b = 0; b < 4; b++) reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("band %0d LATE_SLOTS after RUN", b));
+        stop_run(0);
+        finish_run(0, 0, fault < 0);
+    endtask
+
     //------------------------------------------------------------------
     // Reset tests
     //------------------------------------------------------------------
@@ -1221,7 +1319,7 @@ module moraine_tb;
 
     task automatic test_resets_bist();
         logic [20:0] status;
-        check_settings("after a reset from a random state");
+        check_settings("before the BIST start sweeps");
 
         // Core reset held while a BIST start is asked for
         rst_n = 1'b0;
@@ -1282,8 +1380,11 @@ module moraine_tb;
             "config": test_config();
             "bist": test_bist();
             "backpressure": test_backpressure();
-            "resets_ring": test_resets_ring();
-            "resets_bist": test_resets_bist();
+            "resets": begin
+                test_resets_ring();
+                test_resets_bist();
+            end
+            "late": test_late();
             "wrap": test_wrap();
             default: fail($sformatf("unknown test %s", test));
         endcase

@@ -347,15 +347,17 @@ module rfi_band_tb;
             void'(fus_due.pop_front());
             fus_channel = 0;
         end
+
+        // A queue entry of 256 + n sends every flag of slot n set, ahead of its report
         if (fus_sending) begin
             fus_valid = 1'b1;
             fus_slot = 8'(fus_current);
             fus_chan = 6'(fus_channel);
-            fus_flag = fused(fus_current, fus_channel);
+            fus_flag = (fus_current >= 256) ? 1'b1 : fused(fus_current, fus_channel);
             fus_channel++;
             if (fus_channel == 64) begin
                 fus_sending = 1'b0;
-                flags_stored[fus_current] = 1'b1;
+                if (fus_current < 256) flags_stored[fus_current] = 1'b1;
             end
         end
 
@@ -592,12 +594,23 @@ module rfi_band_tb;
 
     // Two runs: the flag map is cleared between them
     task automatic test_rerun();
-        start_run(5, 0, 1, 0);
+        start_run(3, 0, 1, 0);
+
+        // Widen over channels while slot 0 is read: its final flags were formed when it started to leave
+        wait (leave_next == 0 && leave_index >= 4);
+        write_register(BAND_REG_WIDEN, 32'h0201);
+        widen_channels = 2;
         finish_run();
         expect_register(BAND_REG_LATE_SLOTS, 32'd0, "LATE_SLOTS");
 
-        // Hold the stream across a test pass, so that reads meet tile writes
+        // Send flags for slot 2 before its report, which no row may take. The run before ended with
+        // slot 2, so a row still unused in this run holds that slot number from the run's start.
         start_run(6, 40, 2, 2);
+        wait_pass(0, 20);
+        fus_queue.push_back(256 + 2);
+        fus_due.push_back(cycle);
+
+        // Hold the stream across a test pass, so that reads meet tile writes
         wait (slots_left == 0 && leave_index > 0);
         wait_cycles(10);
         stall = 1'b1;
@@ -706,9 +719,15 @@ module rfi_band_tb;
         #120;
         rst_n = 1'b0;
         #250;
+
+        // Hold bist_start high up to the last edge at which the synchronized reset is still low. The
+        // partition is then in reset and must ignore it, which bist_run sees in the length of the first run.
+        bist_start = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
-        wait_cycles(6);
+        wait_cycles(2);
+        bist_start = 1'b0;
+        wait_cycles(4);
         sram_fault_pkg::enable_check = 1;
         check_registers();
 
