@@ -112,3 +112,11 @@ named by their plusargs.
      - wrong behaviour
      - The partitions' ``run`` falls at the instant of the next strobe, so every band ends the same slot.
      - ``test=stop``
+   * - R17
+     - An M below the specified 16 is accepted by ``TOP_INTEGRATION``. At M = 4 the long integration falls
+       behind, and a 16-slot run did not clear ``BUSY``: a second deadline during a late slot is counted while
+       that slot leaves unforced, and a slot whose flag-map row was reused never leaves.
+     - outside the specified range
+     - Open. The RTL is frozen and the specification defines M from 16 to 1,024 only, so software must not
+       write a smaller M. ``test=late`` uses M = 4 for eight slots to make slots late, and passes.
+     - ``test=late``
