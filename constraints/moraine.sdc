@@ -118,17 +118,19 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_scan_out
 # Resets
 # Each reset is asynchronous and released through a synchronizer in its own domain, and the raw core
 # reset also reaches the ring and test-port synchronizers as data, so none has a hold relation to a clock.
-# Each is launched at its own clock's edge only to give the path a start. Its wire is bounded to half a
-# core period so that both stages of a synchronizer see it in the same cycle. In shift mode the test-mode
+# Each is launched at its own clock's ideal edge only to give the path a start. Its wire is bounded to half a
+# core period so that both stages of a synchronizer see it in the same cycle; a launch at the mean clock
+# arrival would charge the tree's insertion delay to that wire, since the bound ignores clock latency, and
+# flat timing across the partitions then showed the bound missed. In shift mode the test-mode
 # bypass hands each reset to every register's clear, so there it gets half the shift period.
 if {$mode eq "shift"} {
     set reset_bound 25.0
 } else {
     set reset_bound 4.3
 }
-set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports rng_rst_n]
-set_input_delay {*}$test_outside 0.0 [get_ports trst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock rng_clk 0.0 [get_ports rng_rst_n]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 set reset_inputs [get_ports {rst_n rng_rst_n trst_n}]
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

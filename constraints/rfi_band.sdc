@@ -78,14 +78,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Core reset
 # The raw reset is asynchronous and released through the partition's own synchronizer, so it has no hold
-# relation to clk. It is launched at the clock edge only to give the path a start. Its wire is bounded to
-# half a period so that both synchronizer stages see it in the same cycle. In shift mode the test-mode
-# bypass hands it to every register's clear, so there it gets half the shift period.
+# relation to clk. It is launched at the ideal clock edge only to give the path a start. Its wire is bounded
+# to half a period so that both synchronizer stages see it in the same cycle; a launch at the mean clock
+# arrival would charge the tree's insertion delay to that wire, since the bound ignores clock latency. In
+# shift mode the test-mode bypass hands it to every register's clear, so there it gets half the shift period.
 if {$mode eq "shift"} {
     set reset_bound 25.0
 } else {
     set reset_bound 4.3
 }
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
