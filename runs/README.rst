@@ -119,5 +119,35 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 456,911 um² top cells
+   * - r09 candidate
+     - 1e77416
+     - rfi_band
+     - GDS, SIGNOFF PASS
+     - +0.232 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - none
+     - 0
+     - 402,770 um² cells
+   * - r09 candidate
+     - 1e77416
+     - moraine
+     - GDS, whole sign-off (pending rows to remove, record)
+     - +0.250 (sign-off); flat −0.369
+     - 0
+     - +0.067 (sign-off)
+     - none
+     - 0
+     - 455,680 um² top cells
+   * - r09 reset launch
+     - 55a8c4a
+     - both
+     - GDS, slack and flat timing
+     - +0.233 partition, +0.674 top (sign-off); flat +0.484
+     - 0
+     - +0.074, +0.066 (sign-off); flat +0.026
+     - none
+     -
+     -
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
