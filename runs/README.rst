@@ -149,5 +149,25 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      -
      -
+   * - r10 release
+     - 55a8c4a
+     - rfi_band
+     - GDS, SIGNOFF PASS (whole and release)
+     - +0.233 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - none
+     - 0
+     - 402,851 um² cells, 55.6%
+   * - r10 release
+     - 55a8c4a
+     - moraine
+     - GDS, SIGNOFF PASS
+     - +0.674 (sign-off); flat +0.484
+     - 0
+     - +0.066 (sign-off); flat +0.026
+     - none
+     - 0
+     - 455,761 um² top cells
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
