@@ -141,8 +141,8 @@ number.
 
 A slot's fused flags count as arrived when the flag of its channel 63 has been stored. The final flags of a
 slot are formed when it starts to leave, from the fused flags stored then. The final flag of cell (n, c) is
-the OR of the fused flags of cells (n', c') with |n' − n| ≤ Wt and
-|c' − c| ≤ Wf, for the slots n' of this run that are tested, and for channels 0 to 63. Slots before slot 0 and
+the OR of the fused flags of cells (n', c') with ``|n' − n| ≤ Wt`` and
+``|c' − c| ≤ Wf``, for the slots n' of this run that are tested, and for channels 0 to 63. Slots before slot 0 and
 after the last slot count as clear.
 
 Re-integration
