@@ -95,5 +95,12 @@ drawing grid, many of them zero-area (513 in ``RM_IHPSG13_1P_512x32_c2_bm_bist``
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and 795 in ``RM_IHPSG13_1P_512x64_c2_bm_bist``, counted on the kit's GDS
 with KLayout). The partition's own sign-off runs the same extra rules clean, because it treats the kit's
 SRAMs as black boxes, while the top checks the partition's GDS flat, SRAMs included. The cause is in the
-kit's macros, which the project does not change, so the markers stand as a finding of this run. The attempt
-on the release layout is given in the README.
+kit's macros, which the project does not change, so the markers stand as a finding of this run.
+
+On the release layout (``make drc-extra-moraine`` in the release folder, 2 threads) the front-end and well
+decks are clean again, and the back-end deck reports the same 4,096 ``metal1_pin_Offgrid`` markers. Mapped
+back through the partitions' and macros' placements, every one lies in a tile SRAM
+(``RM_IHPSG13_1P_512x32_c2_bm_bist``): 512 in each of the eight ``u_drain.u_tile_h`` and ``u_drain.u_tile_v``
+instances, against 513 such shapes in the kit's GDS of that macro. No marker lies in the project's own
+cells or wiring. The deck of the extra rules themselves had run for 73 minutes at 16 GB when this record was
+written and had not finished, so its verdict is not known.
