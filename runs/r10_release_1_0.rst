@@ -102,5 +102,6 @@ decks are clean again, and the back-end deck reports the same 4,096 ``metal1_pin
 back through the partitions' and macros' placements, every one lies in a tile SRAM
 (``RM_IHPSG13_1P_512x32_c2_bm_bist``): 512 in each of the eight ``u_drain.u_tile_h`` and ``u_drain.u_tile_v``
 instances, against 513 such shapes in the kit's GDS of that macro. No marker lies in the project's own
-cells or wiring. The deck of the extra rules themselves had run for 73 minutes at 16 GB when this record was
-written and had not finished, so its verdict is not known.
+cells or wiring. The deck of the extra rules themselves (``sg13g2_maximal.drc``, one KLayout process) had run for 2 h 31 min
+and held 19.8 GB when the session ended, without a result, so its verdict is not known. A later run should
+give it the machine alone, since the candidate's attempt ran out of memory beside other runs.
