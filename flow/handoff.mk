@@ -3,6 +3,15 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF_RFI_BAND ?= $(SIGNOFF_OUT)/rfi_band
 HANDOFF_SIGNOFF_MORAINE ?= $(SIGNOFF_OUT)/moraine
+
+# Layouts and configurations of the hand-off, release 1.0's unless a later release names its own
+# HANDOFF_BUILD is laid out as a build folder: each level's final files, the partition's views beside its
+# layout and the top's views under views/.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_CONFIG_RFI_BAND ?= signoff/rfi_band.toml
+HANDOFF_CONFIG_MORAINE ?= signoff/moraine.toml
+HANDOFF_PARTITION_VIEWS := $(HANDOFF_BUILD)/rfi_band/rfi_band.lef $(foreach corner,slow typ fast,$(HANDOFF_BUILD)/rfi_band/rfi_band_$(corner).lib)
+HANDOFF_TOP_VIEWS := $(HANDOFF_BUILD)/moraine/views/moraine.lef $(foreach corner,slow typ fast,$(HANDOFF_BUILD)/moraine/views/moraine_$(corner).lib)
 TOP_VIEWS := $(BUILD)/moraine/views/moraine.lef $(foreach corner,slow typ fast,$(BUILD)/moraine/views/moraine_$(corner).lib)
 
 .PHONY: views-moraine handoff handoff-selftest integration-tables
@@ -28,16 +37,18 @@ views-moraine: $(TOP_VIEWS)
 
 # Collect the hand-off after sign-off and read every view back
 # The grid check's verdict is judged by the read-back, so that its report is kept whatever it says.
-handoff: $(BUILD)/moraine/final.gds $(BUILD)/rfi_band/final.v $(BUILD)/moraine/final.v $(PARTITION_VIEWS) $(TOP_VIEWS)
-	sh scripts/handoff_collect.sh $(BUILD) $(HANDOFF) $(HANDOFF_SIGNOFF_RFI_BAND) $(HANDOFF_SIGNOFF_MORAINE)
-	$(PYTHON) scripts/handoff_budgets.py --handoff $(HANDOFF) --config rfi_band=signoff/rfi_band.toml \
-	    --config moraine=signoff/moraine.toml
+handoff: PARTITION_ABSTRACT = $(HANDOFF_BUILD)/rfi_band/rfi_band.lef
+handoff: $(HANDOFF_BUILD)/moraine/final.gds $(HANDOFF_BUILD)/rfi_band/final.v $(HANDOFF_BUILD)/moraine/final.v \
+    $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_TOP_VIEWS)
+	sh scripts/handoff_collect.sh $(HANDOFF_BUILD) $(HANDOFF) $(HANDOFF_SIGNOFF_RFI_BAND) $(HANDOFF_SIGNOFF_MORAINE)
+	$(PYTHON) scripts/handoff_budgets.py --handoff $(HANDOFF) --config rfi_band=$(HANDOFF_CONFIG_RFI_BAND) \
+	    --config moraine=$(HANDOFF_CONFIG_MORAINE)
 	@echo "hand-off: drop and current density at 1.25 times peak"
 	$(PYTHON) scripts/ir_em_check.py $(IR_EM_VIEWS) \
-	    --level rfi_band:$(HANDOFF_SIGNOFF_RFI_BAND):$(BUILD)/rfi_band/final.def \
-	    --level moraine:$(HANDOFF_SIGNOFF_MORAINE):$(BUILD)/moraine/final.def \
+	    --level rfi_band:$(HANDOFF_SIGNOFF_RFI_BAND):$(HANDOFF_BUILD)/rfi_band/final.def \
+	    --level moraine:$(HANDOFF_SIGNOFF_MORAINE):$(HANDOFF_BUILD)/moraine/final.def \
 	    > $(HANDOFF)/ir_em/ir_em_check.txt 2>&1 || echo "hand-off: the grid check did not pass, see $(HANDOFF)/ir_em/ir_em_check.txt"
-	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/handoff_verify.py --handoff $(HANDOFF) --build $(BUILD) \
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/handoff_verify.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) \
 	    --signoff rfi_band=$(HANDOFF_SIGNOFF_RFI_BAND) --signoff moraine=$(HANDOFF_SIGNOFF_MORAINE)
 
 # Show the read-back failing on a spoiled copy of the hand-off

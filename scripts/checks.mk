@@ -8,6 +8,9 @@ PARTITION_SIGNOFF ?= $(SIGNOFF_OUT)/rfi_band
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)/moraine
 PARTITION_DEF ?= $(BUILD)/rfi_band/final.def
 TOP_DEF ?= $(BUILD)/moraine/final.def
+PARTITION_ABSTRACT ?= $(BUILD)/rfi_band/rfi_band.lef
+PARTITION_CHAIN_LOG ?= $(BUILD)/rfi_band/5_scan_stitch.log
+TOP_CHAIN_LOG ?= $(BUILD)/moraine/5_scan_stitch.log
 
 # Physical views of the grid check: every cell and macro pin on a supply net is part of the grid
 IR_EM_VIEWS = --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -15,7 +18,7 @@ IR_EM_VIEWS = --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
     --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
     --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-    --lef $(BUILD)/rfi_band/rfi_band.lef
+    --lef $(PARTITION_ABSTRACT)
 
 .PHONY: checks check-scan check-scan-rfi_band check-scan-moraine check-xprop check-xprop-rfi_band check-xprop-moraine
 .PHONY: check-bist check-flat-timing check-ir-em checks-selftest
@@ -23,11 +26,11 @@ IR_EM_VIEWS = --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # Shift a pattern through every chain
 check-scan-rfi_band:
 	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py --netlist $(PARTITION_FINAL) --top rfi_band \
-	    --chain-log $(BUILD)/rfi_band/5_scan_stitch.log --work $(CHECKS)/scan_rfi_band
+	    --chain-log $(PARTITION_CHAIN_LOG) --work $(CHECKS)/scan_rfi_band
 
 check-scan-moraine:
 	SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py --netlist $(TOP_FINAL) --top moraine \
-	    --partition $(PARTITION_FINAL) --chain-log $(BUILD)/moraine/5_scan_stitch.log --work $(CHECKS)/scan_moraine
+	    --partition $(PARTITION_FINAL) --chain-log $(TOP_CHAIN_LOG) --work $(CHECKS)/scan_moraine
 
 check-scan: check-scan-rfi_band check-scan-moraine
 
