@@ -116,7 +116,57 @@ named by their plusargs.
      - An M below the specified 16 is accepted by ``TOP_INTEGRATION``. At M = 4 the long integration falls
        behind, and a 16-slot run did not clear ``BUSY``: a second deadline during a late slot is counted while
        that slot leaves unforced, and a slot whose flag-map row was reused never leaves.
-     - outside the specified range
-     - Open. The RTL is frozen and the specification defines M from 16 to 1,024 only, so software must not
-       write a smaller M. ``test=late`` uses M = 4 for eight slots to make slots late, and passes.
-     - ``test=late``
+     - hang
+     - Closed in release 1.1. The drain counts the tested slots that wait instead of matching one deadline, so
+       every slot that D tested slots wait behind is late, forced and counted once when it starts to leave.
+       ``LATE_SLOTS`` counts the forced slots exactly.
+     - ``test=overload`` (fails on the release RTL: ``BUSY`` still set 108,662 cycles after the clear);
+       the partition bench's ``test=late``
+   * - R18
+     - A slot whose needed fused flags never come (the top skipped its slot under overload) waits for ever
+       once no later test pass ends, which happens after the last slot.
+     - hang
+     - A slot is also late once the flags of a later slot have arrived while one that it needs has none.
+     - the partition bench's ``test=late``
+   * - R19
+     - Under a lasting overload (M below 8, four bands) the backlog grows by up to seven eighths of a slot a
+       slot, so the time for ``BUSY`` to fall grows with the run and a backlog counter must wrap.
+     - hang
+     - A late slot that starts while 16 or more tested slots wait sends only its first and last values, so the
+       backlog stays under 16 + ⌈1,024 / (M · 128)⌉ and ``BUSY`` falls within M · 128 + 26,624 cycles.
+     - ``test=overload`` (stress run at M = 2); the partition bench's ``test=late`` (short slots)
+   * - R20
+     - With short slots decided in each band on its own, bands drift four or more records apart. At M = 2,
+       L = 1, four bands, Wt = 2 and ``RUN`` cleared in slot 60, the two-bit record tags alias, two records
+       wait for bands that have already sent those slots, both result halves stay taken and ``BUSY`` never
+       falls (also at M = 1 with bands 0 and 2).
+     - hang
+     - The top holds a band whose next value would open a record while it has completed three records more
+       than another enabled band.
+     - ``test=overload`` (stress run at M = 2); a sweep of 2,304 overload cases in a register-port harness
+       outside the repository (M 1 to 8, one to four bands, L 1 to 3, Wt 0 and 2, four stop points): no hang
+   * - R21
+     - At M = 1 a stream pause restarts a slot window before it closes, so a slot number passes without a test
+       pass. The drain numbers its slots on its own, starts a slot that was never tested, its count wraps and
+       the band never sends the top's last slot.
+     - hang
+     - The backlog counts the step of the tested slot numbers, so the skipped number leaves late, and no slot
+       starts while none waits.
+     - the register-port sweep above with 200-cycle pauses at M = 1 (432 cases): no hang. No bench run yet.
+   * - R22
+     - The first text of the late-slot section gave ``BUSY``'s bound for any M, which M = 0 (slots of 2,048
+       spectra) breaks, derived the backlog as 17 slots where 24 wait at M = 1, and said that a record of late
+       slots has zero counts, which short slots do not give.
+     - text
+     - The section states M from 1 to 2,047, derives the bound from 16 + ⌈1,024 / (M · 128)⌉ waiting slots and
+       limits the zero counts to slots that left whole.
+     - review of the text
+
+R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
+requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
+R22 are its findings on that first version, each fixed in the patch as released. Cases worked through that held: in-range behaviour unchanged (39 in-range runs of the
+harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the release and patched RTL); BIST
+requested during an overload is refused while ``BUSY``; a core reset clears the backlog, the drain and the
+top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced starts in every harness run; M = 8
+and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
+``INCOMPLETE_SLOTS`` together with late slots, and Wf.
