@@ -13,8 +13,9 @@ ECO_DESIGNS := $(ECO)/designs/rfi_band.json $(ECO)/designs/moraine.json
 ECO_RTL_moraine = $(ECO)/src/rtl/moraine_pkg.sv $(sort $(wildcard $(ECO)/src/rtl/lib/*.sv)) \
     $(sort $(wildcard $(ECO)/src/rtl/band/*.sv)) $(sort $(wildcard $(ECO)/src/rtl/top/*.sv))
 
-# Bench runs that release 1.1 adds to both design descriptions, unless the patched copy lists them already
-ECO_BENCH_RUNS ?= +test=overload
+# Bench runs to add to both design descriptions, unless the patched copy lists them already
+# The bench patch puts test=overload in the place of test=late, so release 1.1 adds none here.
+ECO_BENCH_RUNS ?=
 
 # Set to always to repair the top even where it meets timing on the ECO'd partition
 ECO_TOP_REPAIR ?= on-miss
