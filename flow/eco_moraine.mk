@@ -291,3 +291,17 @@ handoff-eco: $(ECO_PARTITION_VIEWS) $(ECO_TOP_VIEWS)
 	$(MAKE) handoff HANDOFF_BUILD=$(ECO) HANDOFF=$(ECO)/handoff \
 	    HANDOFF_SIGNOFF_RFI_BAND=$(ECO_SIGNOFF_RFI_BAND) HANDOFF_SIGNOFF_MORAINE=$(ECO_SIGNOFF_MORAINE) \
 	    HANDOFF_CONFIG_RFI_BAND=signoff/rfi_band_eco.toml HANDOFF_CONFIG_MORAINE=signoff/moraine_eco.toml
+
+# Draw the ECO'd routed layouts
+runs/rfi_band_eco_routed.png: $(ECO_PARTITION)/final.def flow/picture.tcl
+	LEVEL=rfi_band DEF=$(ECO_PARTITION)/final.def IMAGE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(ECO_PARTITION)/picture_routed.log 2>&1 || { tail -20 $(ECO_PARTITION)/picture_routed.log; exit 1; }
+
+runs/moraine_eco_routed.png: $(ECO_TOP)/final.def flow/picture.tcl
+	LEVEL=moraine DEF=$(ECO_TOP)/final.def IMAGE=$@ PARTITION_LEF=$(abspath $(ECO_PARTITION)/rfi_band.lef) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(ECO_TOP)/picture_routed.log 2>&1 || { tail -20 $(ECO_TOP)/picture_routed.log; exit 1; }
+
+pictures-eco: runs/rfi_band_eco_routed.png runs/moraine_eco_routed.png
+.PHONY: pictures-eco

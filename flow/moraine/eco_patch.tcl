@@ -117,7 +117,10 @@ proc patch_net {reference} {
 set new_cells {}
 foreach item $eco_registers {
     lassign $item name master
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+
+    # Escape the bit brackets as the released registers' names have them
+    # Unescaped, the layout's names no longer match the netlist's and the parasitics'.
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [string map {[ \\[ ] \\]} $name]]
     lappend new_cells $inst
     puts $edits "register $name [dict get $scan_twins $master]"
 }
