@@ -24,7 +24,8 @@ except = ["u_datapath.u_long_integration.record_count*", "_21090_", "_21109_", "
     "_21182_", "_21183_", "_21184_", "_21185_", "_21186_", "_21187_", "_21188_", "_21189_", "_21190_",
     "_21191_", "_21192_", "_21193_", "_21194_", "_21195_", "_21196_", "_21197_", "_21198_", "_21199_",
     "_21200_", "_21201_", "_21240_", "_21241_", "_21242_", "_21243_", "_21244_", "_21245_", "_21246_",
-    "_29788_", "_29789_", "_29790_", "_29791_", "fanout1249", "fanout1282"]
+    "_29788_", "_29789_", "_29790_", "_29791_", "fanout1249", "fanout1282",
+    "_21112_", "_21134_", "_21174_"]
 reason = "the new record counters join the clock tree as scan flops, and the gates of the arbitration cones that the patch replaced are swept, as the top's ECO report lists"
 
 # Size of the change, from the patch before the layout
