@@ -9,7 +9,40 @@ place, power, clock, constrain and test the block. Ports, packets and registers 
 Moraine-RFI interface document, and behaviour in the Moraine-RFI specification.
 
 Figures in this guide come from run r10, the release run of a clean clone of commit 55a8c4a, whose whole
-sign-off gives ``SIGNOFF PASS`` for the partition and for the top.
+sign-off gives ``SIGNOFF PASS`` for the partition and for the top, unless they are marked as release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the logic so that a run can always be stopped. In release 1.0 an M below the specified 16,
+written by mistake, could leave ``BUSY`` set until a core reset. In release 1.1 such a run gives unspecified
+sums, but ``BUSY`` falls within M · 128 + 26,624 cycles of the write that clears ``RUN`` (with ``res_ready``
+high), and ``LATE_SLOTS`` counts the slots that left late. The specification's section on late slots gives the
+behaviour, and design review rows R17 to R22 the faults behind it. In range nothing changes: the records, the
+east stream and its timing are those of release 1.0.
+
+The change was made as an ECO on the released routed databases of both levels. Ports, pins, pin order,
+outline, power grid and clock tree are kept, and no released cell moved. What you must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - Top GDS
+     - streamed again with the ECO'd partitions and the top's own ECO
+   * - Top netlist and Liberty views
+     - new, from the ECO'd top (the pins and the budgets are unchanged)
+   * - Top LEF abstract
+     - unchanged in outline, pins and obstructions
+   * - Partition GDS, netlist and timing views
+     - new, for the ECO'd ``rfi_band``
+   * - Partition LEF abstract
+     - unchanged but for antenna areas
+
+Release 1.0 stays buildable from the same checkout: ``make signoff`` builds it first and then applies the ECO
+to its databases, so both releases' views come from one run. The figures of release 1.1 are in the README and
+in run record r12.
 
 Outline and orientation
 -----------------------
