@@ -263,7 +263,7 @@ eco: eco-rfi_band eco-moraine eco-designs eco-start eco-synth-moraine
 # The top's levels check reads the partition's run from the folder that partition_run names.
 ECO_SIGNOFF_RFI_BAND ?= $(SIGNOFF_OUT)/rfi_band_eco
 ECO_SIGNOFF_MORAINE ?= $(SIGNOFF_OUT)/moraine_eco
-ECO_PARTITION_CHAIN_LOG ?= $(BUILD)/rfi_band/5_scan_stitch.log
+ECO_PARTITION_CHAIN_LOG ?= $(ECO_PARTITION)/eco_scan_stitch.log
 ECO_TOP_CHAIN_LOG ?= $(ECO_TOP_PATCHED)/eco_scan_stitch.log
 ECO_TOP_DEFINES = -D partition_run=$(ECO_SIGNOFF_RFI_BAND)
 
@@ -272,7 +272,13 @@ signoff-eco: eco
 	$(SIGNOFF) run signoff/moraine_eco.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_MORAINE)
 	$(MAKE) checks-eco
 
-checks-eco:
+# Trace the ECO'd partition's chains, which gained the new registers
+$(ECO_PARTITION)/eco_scan_stitch.log: $(ECO_PARTITION)/final.odb flow/rfi_band/eco_chains.tcl
+	LEVEL=rfi_band BUILD_DIR=$(ECO_PARTITION) ECO_DB=$(ECO_PARTITION)/final.odb CHAIN_LOG=$@ \
+	    $(LAYOUT) flow/rfi_band/eco_chains.tcl > $(ECO_PARTITION)/eco_chains.log 2>&1 \
+	    || { tail -20 $(ECO_PARTITION)/eco_chains.log; exit 1; }
+
+checks-eco: $(ECO_PARTITION_CHAIN_LOG)
 	$(MAKE) checks CHECKS=$(ECO)/checks PARTITION_FINAL=$(ECO_PARTITION)/final.v TOP_FINAL=$(ECO_TOP)/final.v \
 	    PARTITION_DEF=$(ECO_PARTITION)/final.def TOP_DEF=$(ECO_TOP)/final.def \
 	    PARTITION_SIGNOFF=$(ECO_SIGNOFF_RFI_BAND) TOP_SIGNOFF=$(ECO_SIGNOFF_MORAINE) \
