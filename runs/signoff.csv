@@ -17,6 +17,24 @@ moraine,setup_slack_ns,0.673819
 moraine,synth_cells,23013
 moraine,timed_endpoints,25918
 moraine,wire_length_um,1.77187e+06
+moraine_eco,bench_activity_end_ns,240584
+moraine_eco,bench_activity_start_ns,18264
+moraine_eco,bench_blank_latency_cycles,4
+moraine_eco,bench_cycles,27717
+moraine_eco,bench_samples_per_kcycle,4000
+moraine_eco,cell_area_um2,458684
+moraine_eco,core_area_um2,1.55415e+06
+moraine_eco,die_area_um2,7.41935e+06
+moraine_eco,excepted_endpoints,3140
+moraine_eco,exceptions,14
+moraine_eco,hold_slack_ns,0.06625
+moraine_eco,max_delays_ns,87.98
+moraine_eco,period_ns,8.68
+moraine_eco,power_mw,155.466
+moraine_eco,setup_slack_ns,0.582378
+moraine_eco,synth_cells,23272
+moraine_eco,timed_endpoints,26026
+moraine_eco,wire_length_um,1.79598e+06
 rfi_band,bench_activity_end_ns,240584
 rfi_band,bench_activity_start_ns,18264
 rfi_band,bench_blank_latency_cycles,4
@@ -35,3 +53,21 @@ rfi_band,setup_slack_ns,0.232885
 rfi_band,synth_cells,21230
 rfi_band,timed_endpoints,26039
 rfi_band,wire_length_um,1.37678e+06
+rfi_band_eco,bench_activity_end_ns,240584
+rfi_band_eco,bench_activity_start_ns,18264
+rfi_band_eco,bench_blank_latency_cycles,4
+rfi_band_eco,bench_cycles,27717
+rfi_band_eco,bench_samples_per_kcycle,4000
+rfi_band_eco,cell_area_um2,409262
+rfi_band_eco,core_area_um2,1.35759e+06
+rfi_band_eco,die_area_um2,1.37226e+06
+rfi_band_eco,excepted_endpoints,5168
+rfi_band_eco,exceptions,6
+rfi_band_eco,hold_slack_ns,0.108609
+rfi_band_eco,max_delays_ns,29.3
+rfi_band_eco,period_ns,8.68
+rfi_band_eco,power_mw,32.5371
+rfi_band_eco,setup_slack_ns,0.132153
+rfi_band_eco,synth_cells,21390
+rfi_band_eco,timed_endpoints,26192
+rfi_band_eco,wire_length_um,1.41865e+06
