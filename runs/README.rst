@@ -170,4 +170,35 @@ give the failing paths, the diagnosis and the fix of each.
      - 0
      - 455,761 um² top cells
 
+   * - r11 overload fault
+     - 9471d7b
+     - both (RTL)
+     - bench ``test=overload`` fails on the release RTL, passes patched
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r12 release 1.1
+     - 42969a6, ECO at df18396
+     - rfi_band ECO
+     - GDS, SIGNOFF OPEN (goal nets_rerouted)
+     - +0.132 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - none
+     - 0
+     - 594 cells added, 23 removed
+   * - r12 release 1.1
+     - 42969a6, ECO at df18396
+     - moraine ECO
+     - GDS, SIGNOFF FAIL (goal nets_rerouted)
+     - +0.582 (sign-off); flat −0.130
+     - 0
+     - +0.066 (sign-off)
+     - none
+     - 0
+     - 327 cells added, 67 removed
+
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
