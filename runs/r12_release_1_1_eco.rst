@@ -78,7 +78,9 @@ timing fails setup in func and bist at the slow corner by 0.130 ns, one path a b
 capture clock 0.52 ns earlier than the launch clock. The partition's own sign-off reads +0.132 ns on that
 path; why the flat reading is 0.26 ns lower was not found. A setup margin of 0.4 ns in the partition ECO's
 repair raised the layout tool's slack on it by 0.108 ns on the development build, which is not yet enough.
-The row stands in ``signoff/pending``. The drop and current-density check ran after it with ``make -k``.
+The row stands in ``signoff/pending``; hold passes in every mode. The drop and current-density check, run after
+it with ``make -k checks-eco``, passes: drop 0.133% at 1.25 times peak (top 0.102%, partition 0.031%), worst
+wire 30.6% (top VDD, Metal1) and worst via 20.9% (top VSS, TopVia2) of 70% of the DC limit.
 
 Not done
 --------
