@@ -85,7 +85,11 @@ wire 30.6% (top VDD, Metal1) and worst via 20.9% (top VSS, TopVia2) of 70% of th
 Not done
 --------
 
-``make release-checks-eco`` and ``make handoff-eco`` are recorded in the README if they finished in the
-session. The kit's extra DRC rules were not run on the top of release 1.1: that run needs the machine to
+``make release-checks-eco`` gave ``SIGNOFF FAIL`` for ``rfi_band_eco`` at the release bars: besides the goal,
+the main bench alone catches 83.3% of the mutant draw (25 of 30) against 85%. Two survivors lie in the new
+``passed_ahead`` compare of the flagger, which the partition bench reaches but the main bench's
+``test=overload`` does not, since it runs with Wt of 0 (``runs/signoff/rfi_band_eco_release.txt``). The
+make rule stopped there, and the top's release-bar run was started by hand afterwards; the README gives its
+verdict if it finished. ``make handoff-eco`` was not run. The kit's extra DRC rules were not run on the top of release 1.1: that run needs the machine to
 itself for up to four hours, and this session's runs shared it. Two new mutants in ``passed_ahead`` of the
 flagger survive the main bench.
