@@ -290,6 +290,15 @@ release-checks-eco:
 	$(SIGNOFF) run signoff/rfi_band_eco.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band_eco-release
 	$(SIGNOFF) run signoff/moraine_eco.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine_eco-release
 
+# Run the kit's extra DRC rules once on the ECO'd top's GDS
+# As for release 1.0, the copy of the configuration differs only in [decks].
+drc-extra-moraine-eco:
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/moraine_eco.toml > $(BUILD)/moraine_eco-extra-drc.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/moraine_eco-extra-drc.toml
+	$(SIGNOFF) run $(BUILD)/moraine_eco-extra-drc.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) --only drc \
+	    --out $(SIGNOFF_OUT)/moraine_eco-extra-drc
+.PHONY: drc-extra-moraine-eco
+
 # Collect the hand-off of the ECO'd layouts in a folder of its own
 # The ECO folder is laid out as a build folder: each level's final files, the partition's views beside them
 # and the top's views under views/.
