@@ -433,16 +433,30 @@ foreach name [dict keys $touched] {
     incr rerouted
 }
 puts "eco: $rerouted nets lose their wires"
+
+# Hold the release's other nets as they are
+# Left free, the router moves release wires near the new cells to make way, and each moved net counts as
+# rerouted against the release. Held nets still give way where a pin can't be reached otherwise.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: [llength $held_nets] release nets held"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
 
 # Repair timing on extracted wires with the ECO'd partition's views, rerouting what the repair changes
 # Release cells stay locked in place, though repair may size them. The hold margin is kept small, so that
-# paths which the release left with a few picoseconds of hold get no new cells.
+# paths which the release left with a few picoseconds of hold get no new cells. Held nets are not moved onto
+# faster layers.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes eco_route
 lock_release_cells
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.01 -extract_args [list -ext_model_file $rcx_rules] \
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.01 -skip_layers -extract_args [list -ext_model_file $rcx_rules] \
     -repair_args {-skip_cell_moves} -route_args [list -output_drc $build_dir/eco_route_drc.rpt]
 unlock_release_cells
 report_scenes eco_repair
@@ -456,6 +470,11 @@ detailed_placement
 unlock_release_cells
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
 check_antennas
+
+# Free the held nets
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Fill the rows again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -461,12 +461,105 @@ foreach name [dict keys $touched] {
     incr rerouted
 }
 puts "eco: $rerouted nets lose their wires"
+
+# Hold the release's other nets as they are
+# Left free, the router moves release wires near the new cells to make way, and each moved net counts as
+# rerouted against the release. Held nets still give way where a pin can't be reached otherwise.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: [llength $held_nets] release nets held"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
 
 # Time the ECO routes on extracted wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
 report_scenes eco_route
+
+# Hang late new registers on a later clock leaf
+# A new register that ends deep ECO logic takes the clock net of a like register nearby whose clock comes
+# later, if the paths from it and its hold keep room for the difference. The move is useful skew on a new
+# register alone, so the release's clock tree keeps its cells and sinks.
+proc pin_of {name pin} {
+    set pins [get_pins -quiet "$name/$pin"]
+    if {[llength $pins] == 0} {
+        set pins [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+    }
+    return $pins
+}
+set skew_target 0.4
+set skew_reach 150000
+set hold_room 0.15
+set skewed 0
+foreach item $eco_siblings {
+    lassign $item name pin like
+    if {$pin ne "CLK"} {
+        continue
+    }
+    set setup_in [get_property [pin_of $name D] slack_max]
+    if {$setup_in >= $skew_target} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set setup_out [get_property [pin_of $name CLK] slack_max]
+    set hold_in [get_property [pin_of $name D] slack_min]
+    set arrival [get_property [pin_of $name CLK] arrival_max_rise]
+    set current [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_score [expr {min($setup_in, $setup_out)}]
+    foreach other $like {
+        set register [$block findInst $other]
+        if {$other in $eco_removed || $register eq "NULL"} {
+            continue
+        }
+        set net [[$register findITerm CLK] getNet]
+        if {$net eq $current || [load_count $net] >= 8} {
+            continue
+        }
+        lassign [$register getLocation] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) > $skew_reach} {
+            continue
+        }
+        set later [expr {[get_property [pin_of $other CLK] arrival_max_rise] - $arrival}]
+        if {$later <= 0 || $hold_in - $later < $hold_room} {
+            continue
+        }
+        set score [expr {min($setup_in + $later, $setup_out - $later)}]
+        if {$score > $best_score + 0.01} {
+            set best $net
+            set best_score $score
+            set best_later $later
+        }
+    }
+    if {$best eq "NULL"} {
+        puts "eco: no later clock leaf for $name, setup slack [format %.3f $setup_in] ns"
+        continue
+    }
+    global_route -start_incremental
+    rewire [$inst findITerm CLK] $best
+    foreach net [list $current $best] {
+        $net setDoNotTouch 0
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    puts $edits "skewed $name [$best getName] [format %.3f $best_later]"
+    puts "eco: $name moves to [$best getName], clock [format %.3f $best_later] ns later, setup slack [format %.3f $setup_in] ns"
+    incr skewed
+}
+if {$skewed > 0} {
+    detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+    report_scenes eco_skew
+}
 
 # Ask more hold margin where the chain got new links
 # These short scan paths read about 0.05 ns lower in sign-off than here.
@@ -490,8 +583,10 @@ foreach mode {shift func} {
 # Repair timing on extracted wires, rerouting what the repair changes
 # Release cells stay locked in place, though repair may size them. The hold margin stays under the
 # release's own worst hold slack here (0.04 to 0.05 ns), so that only paths that the ECO made get hold cells.
+# The setup margin covers the 0.30 ns by which flat timing read the new leave_blocked path worse than this
+# tool did in run r12. Held nets are not moved onto faster layers.
 lock_release_cells
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 \
+repair_routed_timing -setup_margin 0.35 -hold_margin 0.03 -skip_layers \
     -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules] \
     -repair_args {-skip_cell_moves} -route_args [list -output_drc $build_dir/eco_route_drc.rpt]
 unlock_release_cells
@@ -506,6 +601,11 @@ detailed_placement
 unlock_release_cells
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
 check_antennas
+
+# Free the held nets
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # Fill the rows again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
