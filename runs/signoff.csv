@@ -22,7 +22,7 @@ moraine_eco,bench_activity_start_ns,18264
 moraine_eco,bench_blank_latency_cycles,4
 moraine_eco,bench_cycles,27717
 moraine_eco,bench_samples_per_kcycle,4000
-moraine_eco,cell_area_um2,458684
+moraine_eco,cell_area_um2,458557
 moraine_eco,core_area_um2,1.55415e+06
 moraine_eco,die_area_um2,7.41935e+06
 moraine_eco,excepted_endpoints,3140
@@ -30,11 +30,11 @@ moraine_eco,exceptions,14
 moraine_eco,hold_slack_ns,0.06625
 moraine_eco,max_delays_ns,87.98
 moraine_eco,period_ns,8.68
-moraine_eco,power_mw,155.466
-moraine_eco,setup_slack_ns,0.582378
+moraine_eco,power_mw,155.428
+moraine_eco,setup_slack_ns,0.67556
 moraine_eco,synth_cells,23272
 moraine_eco,timed_endpoints,26026
-moraine_eco,wire_length_um,1.79598e+06
+moraine_eco,wire_length_um,1.79574e+06
 rfi_band,bench_activity_end_ns,240584
 rfi_band,bench_activity_start_ns,18264
 rfi_band,bench_blank_latency_cycles,4
@@ -58,16 +58,16 @@ rfi_band_eco,bench_activity_start_ns,18264
 rfi_band_eco,bench_blank_latency_cycles,4
 rfi_band_eco,bench_cycles,27717
 rfi_band_eco,bench_samples_per_kcycle,4000
-rfi_band_eco,cell_area_um2,409262
+rfi_band_eco,cell_area_um2,408616
 rfi_band_eco,core_area_um2,1.35759e+06
 rfi_band_eco,die_area_um2,1.37226e+06
 rfi_band_eco,excepted_endpoints,5168
 rfi_band_eco,exceptions,6
-rfi_band_eco,hold_slack_ns,0.108609
+rfi_band_eco,hold_slack_ns,0.078673
 rfi_band_eco,max_delays_ns,29.3
 rfi_band_eco,period_ns,8.68
-rfi_band_eco,power_mw,32.5371
-rfi_band_eco,setup_slack_ns,0.132153
+rfi_band_eco,power_mw,32.5278
+rfi_band_eco,setup_slack_ns,0.246993
 rfi_band_eco,synth_cells,21390
 rfi_band_eco,timed_endpoints,26192
-rfi_band_eco,wire_length_um,1.41865e+06
+rfi_band_eco,wire_length_um,1.41755e+06

@@ -1,4 +1,4 @@
-# Excerpt of build/eco/moraine/eco_report.txt from run r12 (clean clone, ECO stages at commit df18396)
+# Excerpt of build/eco/moraine/eco_report.txt from run r13 (r12 clone, ECO stages at commit c795c12)
 Top ECO on the ECO'd partition
 
 Timing of the released top on the ECO'd partition
@@ -8,20 +8,20 @@ bist   slow  setup wns    0.541 tns      0.000   hold wns    0.204 tns      0.00
 func   typ   setup wns    1.447 tns      0.000   hold wns    0.107 tns      0.000   met
 shift  typ   setup wns   21.535 tns      0.000   hold wns    0.121 tns      0.000   met
 bist   typ   setup wns    1.447 tns      0.000   hold wns    0.107 tns      0.000   met
-func   fast  setup wns    1.919 tns      0.000   hold wns    0.056 tns      0.000   met
+func   fast  setup wns    1.922 tns      0.000   hold wns    0.056 tns      0.000   met
 shift  fast  setup wns   22.738 tns      0.000   hold wns    0.063 tns      0.000   met
-bist   fast  setup wns    1.919 tns      0.000   hold wns    0.056 tns      0.000   met
+bist   fast  setup wns    1.922 tns      0.000   hold wns    0.056 tns      0.000   met
 
 Timing of the ECO'd top
-func   slow  setup wns    0.541 tns      0.000   hold wns    0.220 tns      0.000   met
+func   slow  setup wns    0.541 tns      0.000   hold wns    0.186 tns      0.000   met
 shift  slow  setup wns   19.460 tns      0.000   hold wns    0.220 tns      0.000   met
-bist   slow  setup wns    0.541 tns      0.000   hold wns    0.220 tns      0.000   met
-func   typ   setup wns    1.449 tns      0.000   hold wns    0.121 tns      0.000   met
+bist   slow  setup wns    0.541 tns      0.000   hold wns    0.186 tns      0.000   met
+func   typ   setup wns    1.449 tns      0.000   hold wns    0.095 tns      0.000   met
 shift  typ   setup wns   21.514 tns      0.000   hold wns    0.121 tns      0.000   met
-bist   typ   setup wns    1.449 tns      0.000   hold wns    0.121 tns      0.000   met
-func   fast  setup wns    1.917 tns      0.000   hold wns    0.063 tns      0.000   met
+bist   typ   setup wns    1.449 tns      0.000   hold wns    0.095 tns      0.000   met
+func   fast  setup wns    1.924 tns      0.000   hold wns    0.050 tns      0.000   met
 shift  fast  setup wns   22.725 tns      0.000   hold wns    0.063 tns      0.000   met
-bist   fast  setup wns    1.917 tns      0.000   hold wns    0.063 tns      0.000   met
+bist   fast  setup wns    1.924 tns      0.000   hold wns    0.050 tns      0.000   met
 
 Top's chains after the ECO
 scan stitch: chain 16 on clk (rise) holds 860 flops, ends at u_datapath.g_lane\[2\].u_lane.flags\[41\]$_DFF_P_
@@ -36,28 +36,28 @@ release layout: build/moraine/final.def
 ECO layout: build/eco/moraine/final.def
 
 Summary (fill cells aside)
-  cells added: 327
+  cells added: 311
   cells removed: 67
   cells resized: 0
   release cells moved: 0
-  fill cells placed anew or changed: 547
-  nets rerouted (release nets whose wires changed): 264
-  release nets with other pins: 152
-  nets added: 327
-  nets removed: 70
+  fill cells placed anew or changed: 522
+  nets rerouted (release nets whose wires changed): 248
+  release nets with other pins: 139
+  nets added: 311
+  nets removed: 67
   nets left without wires that had them: 0
 
 Layout tool's timing after each step (setup and hold worst slack, ns)
   eco_route func_slow  setup wns    0.541 tns     0.000   hold wns    0.136 tns     0.000
-  eco_route func_fast  setup wns    1.920 tns     0.000   hold wns    0.009 tns     0.000
+  eco_route func_fast  setup wns    1.921 tns     0.000   hold wns    0.009 tns     0.000
   eco_route shift_slow setup wns   19.461 tns     0.000   hold wns    0.136 tns     0.000
   eco_route shift_fast setup wns   22.725 tns     0.000   hold wns    0.009 tns     0.000
-  eco_repair func_slow  setup wns    0.541 tns     0.000   hold wns    0.220 tns     0.000
-  eco_repair func_fast  setup wns    1.920 tns     0.000   hold wns    0.063 tns     0.000
+  eco_repair func_slow  setup wns    0.541 tns     0.000   hold wns    0.172 tns     0.000
+  eco_repair func_fast  setup wns    1.921 tns     0.000   hold wns    0.047 tns     0.000
   eco_repair shift_slow setup wns   19.456 tns     0.000   hold wns    0.220 tns     0.000
   eco_repair shift_fast setup wns   22.723 tns     0.000   hold wns    0.063 tns     0.000
-  eco func_slow  setup wns    0.541 tns     0.000   hold wns    0.220 tns     0.000
-  eco func_fast  setup wns    1.919 tns     0.000   hold wns    0.063 tns     0.000
+  eco func_slow  setup wns    0.541 tns     0.000   hold wns    0.172 tns     0.000
+  eco func_fast  setup wns    1.921 tns     0.000   hold wns    0.047 tns     0.000
   eco shift_slow setup wns   19.460 tns     0.000   hold wns    0.220 tns     0.000
   eco shift_fast setup wns   22.725 tns     0.000   hold wns    0.063 tns     0.000
 

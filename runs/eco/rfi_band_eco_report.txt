@@ -1,19 +1,19 @@
-# Excerpt of build/eco/rfi_band/eco_report.txt from run r12 (clean clone, ECO stages at commit df18396)
+# Excerpt of build/eco/rfi_band/eco_report.txt from run r13 (r12 clone, ECO stages at commit c795c12)
 Partition ECO report
 
 release layout: build/rfi_band/final.def
 ECO layout: build/eco/rfi_band/final.def
 
 Summary (fill cells aside)
-  cells added: 594
+  cells added: 505
   cells removed: 23
   cells resized: 0
   release cells moved: 0
-  fill cells placed anew or changed: 706
-  nets rerouted (release nets whose wires changed): 514
-  release nets with other pins: 274
-  nets added: 593
-  nets removed: 47
+  fill cells placed anew or changed: 457
+  nets rerouted (release nets whose wires changed): 437
+  release nets with other pins: 209
+  nets added: 504
+  nets removed: 22
   nets left without wires that had them: 0
 
 Layout tool's timing after each step (setup and hold worst slack, ns)
@@ -21,14 +21,18 @@ Layout tool's timing after each step (setup and hold worst slack, ns)
   eco_route func_fast  setup wns    0.775 tns     0.000   hold wns   -0.115 tns    -0.341
   eco_route shift_slow setup wns   18.860 tns     0.000   hold wns   -0.167 tns    -0.474
   eco_route shift_fast setup wns   22.487 tns     0.000   hold wns   -0.115 tns    -0.341
-  eco_repair func_slow  setup wns    0.065 tns     0.000   hold wns    0.272 tns     0.000
-  eco_repair func_fast  setup wns    0.729 tns     0.000   hold wns    0.083 tns     0.000
-  eco_repair shift_slow setup wns   18.856 tns     0.000   hold wns    0.300 tns     0.000
-  eco_repair shift_fast setup wns   22.485 tns     0.000   hold wns    0.083 tns     0.000
-  eco func_slow  setup wns    0.065 tns     0.000   hold wns    0.274 tns     0.000
-  eco func_fast  setup wns    0.729 tns     0.000   hold wns    0.083 tns     0.000
-  eco shift_slow setup wns   18.859 tns     0.000   hold wns    0.300 tns     0.000
-  eco shift_fast setup wns   22.486 tns     0.000   hold wns    0.083 tns     0.000
+  eco_skew func_slow  setup wns   -0.339 tns    -0.339   hold wns   -0.167 tns    -0.475
+  eco_skew func_fast  setup wns    0.779 tns     0.000   hold wns   -0.115 tns    -0.341
+  eco_skew shift_slow setup wns   18.860 tns     0.000   hold wns   -0.167 tns    -0.475
+  eco_skew shift_fast setup wns   22.487 tns     0.000   hold wns   -0.115 tns    -0.341
+  eco_repair func_slow  setup wns    0.182 tns     0.000   hold wns    0.212 tns     0.000
+  eco_repair func_fast  setup wns    0.779 tns     0.000   hold wns    0.046 tns     0.000
+  eco_repair shift_slow setup wns   18.857 tns     0.000   hold wns    0.212 tns     0.000
+  eco_repair shift_fast setup wns   22.485 tns     0.000   hold wns    0.046 tns     0.000
+  eco func_slow  setup wns    0.182 tns     0.000   hold wns    0.212 tns     0.000
+  eco func_fast  setup wns    0.779 tns     0.000   hold wns    0.046 tns     0.000
+  eco shift_slow setup wns   18.860 tns     0.000   hold wns    0.212 tns     0.000
+  eco shift_fast setup wns   22.487 tns     0.000   hold wns    0.046 tns     0.000
 
 Changed registers of the partition ECO
 
@@ -75,7 +79,3 @@ registers added
   u_drain.waiting[0]
   u_drain.waiting[1]
   u_drain.waiting[2]
-  u_drain.waiting[3]
-  u_drain.waiting[4]
-  u_drain.waiting[5]
-  u_drain.waiting[6]
