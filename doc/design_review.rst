@@ -161,6 +161,30 @@ named by their plusargs.
      - The section states M from 1 to 2,047, derives the bound from 16 + ⌈1,024 / (M · 128)⌉ waiting slots and
        limits the zero counts to slots that left whole.
      - review of the text
+   * - R23
+     - At M = 1 the strobes come every 128 cycles, so a band's boundary window restarts before it can close on
+       a silent stream and its open slot keeps its old number. If the streams are silent when ``RUN`` is
+       cleared, the bands' last slot never carries the top's last slot number and ``BUSY`` stays set (still
+       set 108,201 cycles after the write, against the bound of 26,752). Release 1.0 does the same.
+     - hang, open
+     - Not fixed yet. A strobe that finds the window still open should close the slot there, and the top must
+       then see the last number of every band, which needs its own review.
+     - ``test=silent_stop`` (fails on both releases; ``make check-eco-silent-stop``)
+   * - R24
+     - Where slot numbers are skipped at M = 1 (streams silent for many strobes), more than 24 slots wait at a
+       stop, and ``BUSY`` fell 77,362 cycles after ``RUN`` was cleared, over the bound of M · 128 + 26,624
+       that the section on late slots states.
+     - text, open
+     - Not fixed yet: the bound must count the skipped numbers that the drain leaves one by one.
+     - a scratch bench run with slot numbers skipped from 5 to 129
+   * - R25
+     - The compare behind ``passed_ahead`` takes a flag-map row whose slot lies 128 or more numbers behind the
+       leaving slot (for k = 0 from 129) as ahead, so after a skip of about 126 numbers a stale row can make a
+       slot late that the section on late slots would let wait. Mutants 17 and 24 of the partition's draw
+       change only this case.
+     - wrong behaviour outside the range, open
+     - Not fixed yet.
+     - found by reading; not reached by a bench run
 
 R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
 requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
@@ -169,4 +193,5 @@ harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the re
 requested during an overload is refused while ``BUSY``; a core reset clears the backlog, the drain and the
 top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced starts in every harness run; M = 8
 and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
-``INCOMPLETE_SLOTS`` together with late slots, and Wf.
+``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R25 were found after release 1.1's ECO, while a
+bench run was sought that reaches the two surviving mutants of ``passed_ahead``, and are open.

@@ -186,7 +186,7 @@ diff -ruN a/tb/moraine_tb.sv b/tb/moraine_tb.sv
              got = sink.records.pop_front();
              for (int b = 0; b < 4; b++) begin
                  bit same = 1;
-@@ -1022,43 +1077,106 @@
+@@ -1022,43 +1077,132 @@
                  bit any_expected = 0;
                  for (int c = 0; c < 64; c++) begin
                      logic [63:0] word = got.words[64 * b + c];
@@ -262,6 +262,32 @@ diff -ruN a/tb/moraine_tb.sv b/tb/moraine_tb.sv
 -        for (int b = 0; b < 4; b++) reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("band %0d LATE_SLOTS after RUN", b));
 -        stop_run(0);
 -        finish_run(0, 0, fault < 0);
++    // A run at M = 1 whose streams fall silent, cleared while they are silent. At M = 1 the strobes
++    // come every 128 cycles, so the bands' windows restart before they can close on a silent stream,
++    // and BUSY must still fall within the bound of the specification's section on late slots.
++    task automatic test_silent_stop();
++        longint took;
++        int status;
++        logic [31:0] value;
++        set_integration(1, 1);
++        source.clear_scenario();
++        for (int b = 0; b < 4; b++) begin
++            source.silence_from[b] = 3 * SPECTRUM;
++            source.silence_to[b] = 64'h7FFF_FFFF_FFFF_FFFF;
++        end
++        start_run(seed + 99, 0, 0);
++        while (source.grid < 12 * SPECTRUM) @(posedge clk);
++        access(1, 0, TOP_CONTROL, 32'd0, status, value);
++        stop_cycle = ring.request_end_cycle - 8;
++        reg_read(0, TOP_SLOT_COUNT, value);
++        $display("silent stop: RUN cleared at slot %0d", value);
++        measure_busy_fall(SPECTRUM + DRAIN_CYCLES, took);
++        $display("silent stop: BUSY fell %0d cycles after RUN was cleared, bound %0d", took, SPECTRUM + DRAIN_CYCLES);
++        source.halt();
++        sink.records.delete();
++        model.run = null;
++    endtask
++
 +    // An in-range run after an overload must give the model's records. A stuck cell of a band's S1 macro
 +    // lies in bank 0 and changes one sum of every even slot, which the model cannot know.
 +    task automatic in_range_run(int m, int last_slot, longint unsigned stream_seed);
@@ -313,12 +339,13 @@ diff -ruN a/tb/moraine_tb.sv b/tb/moraine_tb.sv
      endtask
  
      //------------------------------------------------------------------
-@@ -1384,7 +1502,7 @@
+@@ -1384,7 +1528,8 @@
                  test_resets_ring();
                  test_resets_bist();
              end
 -            "late": test_late();
 +            "overload": test_overload();
++            "silent_stop": test_silent_stop();
              "wrap": test_wrap();
              default: fail($sformatf("unknown test %s", test));
          endcase

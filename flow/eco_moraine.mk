@@ -290,6 +290,26 @@ release-checks-eco:
 	$(SIGNOFF) run signoff/rfi_band_eco.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band_eco-release
 	$(SIGNOFF) run signoff/moraine_eco.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine_eco-release
 
+# Stop a run at M = 1 while the streams are silent, on the patched RTL
+# Design review R23 is open: this run fails on both releases until it is fixed, so it stands apart from
+# checks-eco.
+STOP_CHECK := $(ECO)/checks/silent_stop
+STOP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+check-eco-silent-stop: $(ECO)/src/patches.txt
+	@mkdir -p $(STOP_CHECK)
+	{ echo $(ECO)/src/model/moraine_model_pkg.sv; echo $(ECO)/src/tb/sram_fault_pkg.sv; \
+	  ls $(ECO)/src/tb/models/*.sv | LC_ALL=C sort; \
+	  for file in $(ECO_RTL_moraine); do echo $$file; done; \
+	  for file in moraine_tb_pkg ring_if tap_if ring_driver_pkg tap_driver_pkg sample_source result_sink moraine_tb; do \
+	      echo $(ECO)/src/tb/$$file.sv; done; \
+	  echo "-v $(STOP_CELLS)/sg13g2_udp.v"; echo "-v $(STOP_CELLS)/sg13g2_stdcell.v"; } > $(STOP_CHECK)/files.f
+	@echo "silent stop: $(STOP_CHECK)/sim.log"
+	$(SIMULATOR) $(STOP_CHECK)/files.f moraine_tb 1 1 +test=silent_stop > $(STOP_CHECK)/sim.log 2>&1 || true
+	@grep -E "^silent stop|BENCH|BUSY" $(STOP_CHECK)/sim.log | head -6
+	@grep -q "BENCH PASS" $(STOP_CHECK)/sim.log || { echo "silent stop: FAIL, BUSY did not fall within its bound (design review R23)"; exit 1; }
+	@echo "silent stop: PASS"
+.PHONY: check-eco-silent-stop
+
 # Run the kit's extra DRC rules once on the ECO'd top's GDS
 # As for release 1.0, the copy of the configuration differs only in [decks].
 drc-extra-moraine-eco:
