@@ -19,7 +19,9 @@ written by mistake, could leave ``BUSY`` set until a core reset. In release 1.1 
 sums, but ``BUSY`` falls within M · 128 + 26,624 cycles of the write that clears ``RUN`` (with ``res_ready``
 high), and ``LATE_SLOTS`` counts the slots that left late. The specification's section on late slots gives the
 behaviour, and design review rows R17 to R22 the faults behind it. In range nothing changes: the records, the
-east stream and its timing are those of release 1.0.
+east stream and its timing are those of release 1.0. One case is still open in both releases: at M = 1, a run
+cleared while the sample streams are silent leaves ``BUSY`` set until a core reset (design review R23), so
+software should keep M from 16 to 1,024 with either release.
 
 The change was made as an ECO on the released routed databases of both levels. Ports, pins, pin order,
 outline, power grid and clock tree are kept, and no released cell moved. What you must replace:
@@ -42,7 +44,7 @@ outline, power grid and clock tree are kept, and no released cell moved. What yo
 
 Release 1.0 stays buildable from the same checkout: ``make signoff`` builds it first and then applies the ECO
 to its databases, so both releases' views come from one run. The figures of release 1.1 are in the README and
-in run record r12.
+in run records r12 and r13.
 
 Outline and orientation
 -----------------------

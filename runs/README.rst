@@ -200,5 +200,25 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 327 cells added, 67 removed
+   * - r13 release 1.1
+     - ECO at c795c12 in the r12 clone
+     - rfi_band ECO
+     - GDS, SIGNOFF OPEN (goal nets_rerouted)
+     - +0.247 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - none
+     - 0
+     - 505 cells added, 23 removed
+   * - r13 release 1.1
+     - ECO at c795c12 in the r12 clone
+     - moraine ECO
+     - GDS, SIGNOFF OPEN (goal nets_rerouted, levels)
+     - +0.676 (sign-off); flat +0.132
+     - 0
+     - +0.066 (sign-off); flat +0.021
+     - none
+     - 0
+     - 311 cells added, 67 removed
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
