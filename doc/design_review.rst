@@ -167,8 +167,10 @@ named by their plusargs.
        cleared, the bands' last slot never carries the top's last slot number and ``BUSY`` stays set (still
        set 108,201 cycles after the write, against the bound of 26,752). Release 1.0 does the same.
      - hang, open
-     - Not fixed yet. A strobe that finds the window still open should close the slot there, and the top must
-       then see the last number of every band, which needs its own review.
+     - Not fixed in release 1.1. A candidate carries a boundary that a new strobe forces into the window that
+       starts with it, so that slots close in number order on a silent stream and the last one carries the top's
+       last number; in scratch runs it stopped 948 cases at M = 1 to 3 within the bound and left ten in-range
+       tests cycle-identical to release 1.0. It changes 38 registers of ``u_slot`` and awaits its review and ECO.
      - ``test=silent_stop`` (fails on both releases; ``make check-eco-silent-stop``)
    * - R24
      - Where slot numbers are skipped at M = 1 (streams silent for many strobes), more than 24 slots wait at a
@@ -185,6 +187,14 @@ named by their plusargs.
      - wrong behaviour outside the range, open
      - Not fixed yet.
      - found by reading; not reached by a bench run
+   * - R26
+     - At M = 1 a stream whose ``smp_first`` comes every 126 or 127 cycles starts a band's next test pass
+       before the previous one ends, the tested numbers jump by dozens, and ``BUSY`` fell up to 37,206 cycles
+       after ``RUN`` was cleared, over the bound of 26,752. From a period of 129 cycles, and at M = 2, the bound
+       held.
+     - wrong behaviour outside the range, open
+     - Not fixed yet.
+     - scratch bench runs at periods of 100 to 132 cycles
 
 R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
 requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
@@ -193,5 +203,6 @@ harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the re
 requested during an overload is refused while ``BUSY``; a core reset clears the backlog, the drain and the
 top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced starts in every harness run; M = 8
 and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
-``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R25 were found after release 1.1's ECO, while a
-bench run was sought that reaches the two surviving mutants of ``passed_ahead``, and are open.
+``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R26 were found after release 1.1's ECO, while a
+bench run was sought that reaches the two surviving mutants of ``passed_ahead`` and a fix of R23 was tried, and are
+open.

@@ -196,3 +196,11 @@ The same search saw ``BUSY`` take 77,362 cycles, over the stated bound, where sl
 M = 1 (R24), and, by reading, that a row 128 or more numbers behind counts as ahead (R25). None of the three is
 fixed. From M = 2 on, a slot lasts at least 256 cycles, so the window closes before the next strobe and R23
 does not arise.
+
+A fix of R23 was tried in a scratch copy of the patch: a boundary that a new strobe forces is carried into the
+window that starts with it, so slots close in number order on a silent stream. ``test=silent_stop`` then
+passed (``BUSY`` fell 12,754 cycles after the write), both benches passed, and ten in-range tests gave the east
+stream and ``BUSY`` cycle of release 1.0. It changes 38 registers of ``u_slot``, far more than this ECO's goals
+were set for, so it is not part of release 1.1; design review R23 records it. The same scratch runs found R26:
+at M = 1, spectra of 126 or 127 cycles take ``BUSY`` up to 37,206 cycles, over the bound, in release 1.1 as
+well.
