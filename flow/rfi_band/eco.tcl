@@ -541,10 +541,13 @@ foreach item $eco_siblings {
         puts "eco: no later clock leaf for $name, setup slack [format %.3f $setup_in] ns"
         continue
     }
+    # Free both leaf nets first, since the route holds untouched release nets
     global_route -start_incremental
-    rewire [$inst findITerm CLK] $best
     foreach net [list $current $best] {
         $net setDoNotTouch 0
+    }
+    rewire [$inst findITerm CLK] $best
+    foreach net [list $current $best] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
