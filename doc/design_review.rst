@@ -162,39 +162,67 @@ named by their plusargs.
        limits the zero counts to slots that left whole.
      - review of the text
    * - R23
-     - At M = 1 the strobes come every 128 cycles, so a band's boundary window restarts before it can close on
-       a silent stream and its open slot keeps its old number. If the streams are silent when ``RUN`` is
-       cleared, the bands' last slot never carries the top's last slot number and ``BUSY`` stays set (still
-       set 108,201 cycles after the write, against the bound of 26,752). Release 1.0 does the same.
-     - hang, open
-     - Not fixed in release 1.1. A candidate carries a boundary that a new strobe forces into the window that
-       starts with it, so that slots close in number order on a silent stream and the last one carries the top's
-       last number; in scratch runs it stopped 948 cases at M = 1 to 3 within the bound and left ten in-range
-       tests cycle-identical to release 1.0. It changes 38 registers of ``u_slot`` and awaits its review and ECO.
-     - ``test=silent_stop`` (fails on both releases; ``make check-eco-silent-stop``)
+     - At M = 1 the strobes come every 128 cycles, so a window without ``smp_first`` forces its boundary in the
+       cycle of the next strobe, which suppressed it and started the window again. On a silent stream no slot
+       closed and the open slot kept its old number, so the bands' last slot never carried the top's last slot
+       number and ``BUSY`` stayed set (still set 108,201 cycles after ``RUN`` was cleared, against the bound of
+       26,752). Release 1.0 does the same.
+     - hang, outside the range
+     - Closed in release 1.1. A forced boundary that meets a window start is carried to the next cycle, where
+       it ends the open slot, begins the new strobe's slot and closes that strobe's window. On a silent stream
+       every second number begins no slot and leaves late. If ``run`` fell in that cycle, the carried boundary
+       begins the last slot and the final window starts again, so the last slot ends within 129 cycles.
+     - ``test=silent_stop`` cases silent and carried (``make check-eco-silent-stop``; still set 111,307
+       cycles after the write on the first release 1.1 patch)
    * - R24
      - Where slot numbers are skipped at M = 1 (streams silent for many strobes), more than 24 slots wait at a
        stop, and ``BUSY`` fell 77,362 cycles after ``RUN`` was cleared, over the bound of M · 128 + 26,624
-       that the section on late slots states.
-     - text, open
-     - Not fixed yet: the bound must count the skipped numbers that the drain leaves one by one.
-     - a scratch bench run with slot numbers skipped from 5 to 129
+       that the section on late slots stated. The long skip came from R23, where one slot stays open for the
+       whole silence.
+     - text
+     - Closed in release 1.1. The fix of R23 removes the long skip. Up to 25 slots can still wait at M = 1
+       when a silent stream resumes, one more than the text allowed, so the section now derives at most
+       17 + ⌈1,024 / (M · 128)⌉ waiting slots and states the bound M · 128 + 27,648.
+     - ``test=silent_stop`` case long silence (110 strobes silent, 52,833 cycles on the first release 1.1
+       patch)
    * - R25
-     - The compare behind ``passed_ahead`` takes a flag-map row whose slot lies 128 or more numbers behind the
-       leaving slot (for k = 0 from 129) as ahead, so after a skip of about 126 numbers a stale row can make a
-       slot late that the section on late slots would let wait. Mutants 17 and 24 of the partition's draw
-       change only this case.
-     - wrong behaviour outside the range, open
-     - Not fixed yet.
-     - found by reading; not reached by a bench run
+     - The compare behind ``passed_ahead`` takes a valid, arrived flag-map row whose slot lies 128 or more
+       numbers behind the leaving slot as a later slot, so after a skip of about 126 numbers a stale row can
+       make a slot late that the section on late slots lets wait. Mutants 17 and 24 of the first release 1.1
+       draw change only this case.
+     - wrong behaviour outside the range
+     - Closed in release 1.1. A row counts as a later slot only up to D − 1 numbers after the leaving slot. A
+       row further on means that D tested slots wait already, so the slot is late without the compare.
+     - reading, and a scratch monitor over the bench list and 520 scratch stops in which the old and new
+       compares never differed while fewer than D slots waited; no bench run reaches a stale row
    * - R26
      - At M = 1 a stream whose ``smp_first`` comes every 126 or 127 cycles starts a band's next test pass
-       before the previous one ends, the tested numbers jump by dozens, and ``BUSY`` fell up to 37,206 cycles
-       after ``RUN`` was cleared, over the bound of 26,752. From a period of 129 cycles, and at M = 2, the bound
-       held.
-     - wrong behaviour outside the range, open
-     - Not fixed yet.
-     - scratch bench runs at periods of 100 to 132 cycles
+       before the previous one ends. That pass never reports its end, and the drain counted a slot only there,
+       so the tested numbers jumped by dozens and ``BUSY`` fell up to 37,206 cycles after ``RUN`` was cleared,
+       over the bound of 26,752.
+     - wrong behaviour outside the range
+     - Closed in release 1.1. The drain counts every earlier number when a test pass begins, and the pass's
+       own slot when it ends, so a slot whose pass was cut counts as the next one begins.
+     - ``test=silent_stop`` case short spectra (34,040 cycles on the first release 1.1 patch)
+   * - R27
+     - At M = 1, a ``smp_first`` that reaches a partition in the cycle in which its ``run`` falls, while the
+       last strobe's window is at its forced boundary, was taken as the final boundary. The run then ended on
+       the slot before the last, the last number had no test pass and was never counted, and ``BUSY`` stayed
+       set (still set 111,307 cycles after the write with one 128-sample spectrum every 256 cycles). Both
+       releases do the same.
+     - hang, outside the range
+     - Closed in release 1.1. A ``smp_first`` in that cycle is no boundary, its sample belongs to the ending
+       slot, and the carried boundary of R23 begins the last slot.
+     - ``test=silent_stop`` case CASE_FALL_FIRST
+   * - R28
+     - The derivation of the bound counted the fall of ``run`` from the write without its two register stages,
+       counted a number within three strobes of its own where a silent stream at M = 1 adds the tester's
+       latency, and took every waiting slot to leave within 1,024 cycles, which a band that the top holds
+       does not. The bench still used the old figure.
+     - text
+     - The section gives the bound once, as a sum of upper estimates (M · 128 + 27,551 against the stated
+       M · 128 + 27,648), and the bench uses the specification's figure.
+     - reading; 25 waiting slots were reached and not passed in 75 of 240 random-stream runs at M = 1
 
 R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
 requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
@@ -203,6 +231,14 @@ harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the re
 requested during an overload is refused while ``BUSY``; a core reset clears the backlog, the drain and the
 top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced starts in every harness run; M = 8
 and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
-``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R26 were found after release 1.1's ECO, while a
-bench run was sought that reaches the two surviving mutants of ``passed_ahead`` and a fix of R23 was tried, and are
-open.
+``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R26 were found after release 1.1's first ECO,
+while a bench run was sought that reaches the two surviving mutants of ``passed_ahead``. Their fix was read
+in the same way, and R27 and R28 are that reading's findings, fixed before the ECO was run again. Cases run in
+that reading that held: 104 in-range scenarios at M = 16, 17, 31 and 1,024 (silent streams, irregular
+spectra, valid gaps, one and three bands, L of 3 and 255, a run across the 8-bit wrap, two runs back to back)
+give the same ``rpt_``, ``fus_``, ``rei_`` and east-stream transfers, ``BUSY`` edges and counters as release
+1.0; ``RUN`` cleared in each write cycle around a slot end at M = 1; a ring reset during an M = 1 run; BIST
+requested during the drain is refused and ``BUSY`` still falls; M = 0 and M = 1,025; 390 random-stream runs at
+M = 1 to 3 (at most 19,943 cycles against 27,776); ``LATE_SLOTS`` and ``INCOMPLETE_SLOTS`` saturating at
+65,535 in a run of 66,001 slots at M = 1. Not run: a core reset during a run, and the cases of R27 at other
+seeds of the bench's ring timing.

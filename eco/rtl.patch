@@ -9,7 +9,7 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
  
      typedef enum logic [2:0] {
          SETTLE,
-@@ -84,9 +85,13 @@
+@@ -84,9 +85,17 @@
      logic        read_pol;
      logic        leave_ready;
      logic        force_flags;
@@ -18,15 +18,19 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
 -    logic        deadline;
 +    logic        short_slot;
 +    logic        slot_tested;
++    logic [7:0]  counted_slot;
 +    logic [7:0]  tested_slot;
 +    logic [7:0]  slot_step;
 +    logic [7:0]  waiting;
++    logic [7:0]  waiting_stepped;
++    logic [7:0]  waiting_held;
++    logic        slot_leaves;
 +    logic        late;
 +    logic        leave_blocked;
      logic        start_normal;
      logic        start_late;
      logic [63:0] final_flags;
-@@ -208,17 +213,38 @@
+@@ -208,17 +217,50 @@
          .fus_flag         (fus_flag),
          .leave_slot       (leave_slot),
          .leave_ready      (leave_ready),
@@ -45,13 +49,25 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
 +    // Count slots tested but not yet started
 +    // A slot is late once D slots wait, since the test pass of slot n + D - 1 has then ended. Counting
 +    // instead of matching one deadline catches every late slot however far the drain falls behind.
-+    // A slot number that no test pass took (a window restarted at M = 1) still counts, so the drain
-+    // leaves every number of the run, late, and its last slot is the top's.
-+    assign slot_tested = tp_valid && tp_last;
-+    assign slot_step = tp_slot - tested_slot;
++    // A slot number that no test pass took (every second one on a silent stream at M = 1) still counts,
++    // so the drain leaves every number of the run, late, and its last slot is the top's.
++    // Count every earlier number when a test pass begins, and the pass's own slot when it ends
++    // At M = 1 a number with no test pass, or one whose pass the next cut short, would otherwise wait
++    // for the end of a later pass, and spectra shorter than 128 samples would bring dozens at once. The
++    // tail of a pass at M = 1 can carry the next slot's number, so a step below zero counts nothing.
++    assign counted_slot = tp_last ? tp_slot : tp_slot - 8'd1;
++    assign slot_step = tp_slot + ~tested_slot + {7'd0, tp_last};
++    assign slot_tested = tp_valid && (tp_last || (tp_first && !slot_step[7]));
 +    assign late = (waiting >= 8'(DEPTH)) || leave_blocked;
 +    assign start_normal = (state == WAIT) && leave_ready && !late && (waiting != 8'd0);
 +    assign start_late = (state == WAIT) && late && (waiting != 8'd0);
++
++    // Form the count with and without the step, and pick one
++    // The step is counted_slot - tested_slot written as one sum, so that the new count is a single adder
++    // tree beside the test of its sign rather than behind it.
++    assign slot_leaves = start_normal || start_late;
++    assign waiting_stepped = waiting + tp_slot + ~tested_slot + {7'd0, tp_last} - {7'd0, slot_leaves};
++    assign waiting_held = waiting - {7'd0, slot_leaves};
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
@@ -61,16 +77,16 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
 +            waiting <= '0;
 +            tested_slot <= 8'hFF;
 +        end else begin
-+            waiting <= waiting + (slot_tested ? slot_step : 8'd0) - 8'(start_normal || start_late);
++            waiting <= slot_tested ? waiting_stepped : waiting_held;
 +            if (slot_tested) begin
-+                tested_slot <= tp_slot;
++                tested_slot <= counted_slot;
 +            end
 +        end
 +    end
  
      // Sequence the leaving slots
      always_ff @(posedge clk or negedge rst_n) begin
-@@ -228,7 +254,7 @@
+@@ -228,7 +270,7 @@
              leave_position <= '0;
              read_index <= '0;
              force_flags <= 1'b0;
@@ -79,7 +95,7 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
              late_slot <= 1'b0;
          end else if (run_start) begin
              state <= SETTLE;
-@@ -236,13 +262,10 @@
+@@ -236,13 +278,10 @@
              leave_position <= '0;
              read_index <= '0;
              force_flags <= 1'b0;
@@ -95,7 +111,7 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
              case (state)
                  SETTLE: begin
                      state <= WAIT;
-@@ -251,7 +274,7 @@
+@@ -251,7 +290,7 @@
                      if (start_normal || start_late) begin
                          state <= PREP_SLOTS;
                          force_flags <= start_late;
@@ -104,7 +120,7 @@ diff -ruN a/rtl/band/band_drain.sv b/rtl/band/band_drain.sv
                      end
                  end
                  PREP_SLOTS: begin
-@@ -261,9 +284,12 @@
+@@ -261,9 +300,12 @@
                      state <= READ;
                      read_index <= '0;
                  end
@@ -139,25 +155,29 @@ diff -ruN a/rtl/band/band_flagger.sv b/rtl/band/band_flagger.sv
      logic                last_known;
      logic [7:0]          last_slot;
      logic [2:1]          beyond_last;
-@@ -146,6 +150,7 @@
+@@ -144,8 +148,11 @@
+     end
+ 
      // Place each row against the leaving slot
++    // A row counts as passed only up to D - 1 numbers ahead. A row further on is either one that left
++    // long ago or one whose test pass has already made D slots wait, so the leaving slot is late anyway.
      always_comb begin
          arrived_ahead = '0;
 +        passed_ahead = '0;
          for (int r = 0; r < ROWS; r++) begin
              distance[r] = row_slot[r] - leave_slot;
              in_window[r] = row_valid[r] && ((distance[r] == 8'd0)
-@@ -155,6 +160,9 @@
+@@ -155,6 +162,9 @@
                  if (row_valid[r] && row_arrived[r] && (distance[r] == 8'(k))) begin
                      arrived_ahead[k] = 1'b1;
                  end
-+                if (row_valid[r] && row_arrived[r] && ((distance[r] - 8'(k + 1)) < 8'd127)) begin
++                if (row_valid[r] && row_arrived[r] && ((distance[r] - 8'(k + 1)) < 8'(DEPTH - 1 - k))) begin
 +                    passed_ahead[k] = 1'b1;
 +                end
              end
          end
      end
-@@ -166,14 +174,24 @@
+@@ -166,14 +176,24 @@
          && ((widen_slots < 2'd1) || arrived_ahead[1] || beyond_last[1])
          && ((widen_slots < 2'd2) || arrived_ahead[2] || beyond_last[2]);
  
@@ -182,6 +202,62 @@ diff -ruN a/rtl/band/band_flagger.sv b/rtl/band/band_flagger.sv
          end
      end
  
+diff -ruN a/rtl/band/band_slot.sv b/rtl/band/band_slot.sv
+--- a/rtl/band/band_slot.sv
++++ b/rtl/band/band_slot.sv
+@@ -42,6 +42,9 @@
+     logic        boundary_found;
+     logic        boundary_forced;
+     logic        boundary;
++    logic        boundary_carried;
++    logic        final_carried;
++    logic        final_met;
+     logic        slot_opens;
+     logic        slot_closes;
+     logic        slot_complete;
+@@ -71,12 +74,24 @@
+ 
+     // Place the boundary at the first smp_first in the window, or force it after the window
+     assign first_seen = sample_valid && sample_first;
+-    assign boundary_found = window_active && (window_position != 8'd128) && first_seen;
++    assign boundary_found = window_active && (window_position != 8'd128) && first_seen && !final_met;
+     assign boundary_forced = window_open && !window_start && (window_count == 8'd128);
+     assign boundary = boundary_found || boundary_forced;
+     assign slot_opens = boundary && !window_final_now;
+     assign slot_closes = boundary && in_slot;
+ 
++    // Carry a forced boundary that meets a window start into the next cycle
++    // At M = 1 the next strobe comes in the cycle in which a window forces its boundary, and the window
++    // would start again without one, so no slot would close on a silent stream. Loading the count with
++    // 128 forces the boundary one cycle later, where it opens the new strobe's slot and ends its window.
++    // If run fell instead, the carried boundary opens the last slot and the final window starts again.
++    // A smp_first in the cycle in which run falls is then no boundary, since it would end the run on the
++    // slot before the last and leave the last slot number without a test pass.
++    // Only that case leaves a window open with run low outside the final window.
++    assign boundary_carried = window_open && window_start && (window_count == 8'd128) && !boundary;
++    assign final_met = run_fall && window_open && (window_count == 8'd128);
++    assign final_carried = boundary_forced && !run && !window_final;
++
+     // Judge the ending slot before the boundary sample counts
+     assign slot_complete = slot_good && (spectrum_count == integration_length) && (sample_count == 8'd128);
+ 
+@@ -97,9 +112,13 @@
+         end else begin
+             run_last <= run;
+             strobe_number <= strobe_number_now;
+-            window_open <= window_active && !boundary;
+-            window_final <= window_final_now;
+-            if (window_active) begin
++            window_open <= (window_active && !boundary) || final_carried;
++            window_final <= (window_final_now && !boundary_carried) || final_carried;
++            if (boundary_carried) begin
++                window_count <= 8'd128;
++            end else if (final_carried) begin
++                window_count <= 8'd1;
++            end else if (window_active) begin
+                 window_count <= window_position + 8'd1;
+             end
+         end
 diff -ruN a/rtl/top/long_integration.sv b/rtl/top/long_integration.sv
 --- a/rtl/top/long_integration.sv
 +++ b/rtl/top/long_integration.sv
