@@ -290,9 +290,9 @@ release-checks-eco:
 	$(SIGNOFF) run signoff/rfi_band_eco.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band_eco-release
 	$(SIGNOFF) run signoff/moraine_eco.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine_eco-release
 
-# Stop a run at M = 1 while the streams are silent, on the patched RTL
-# Design review R23 is open: this run fails on both releases until it is fixed, so it stands apart from
-# checks-eco.
+# Stop runs at M = 1 while the streams are silent or short, on the patched RTL
+# Release 1.0 hangs in these cases (design review R23 to R26). Sign-off's bench runs them as well, with
+# the overload run.
 STOP_CHECK := $(ECO)/checks/silent_stop
 STOP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 check-eco-silent-stop: $(ECO)/src/patches.txt
@@ -305,8 +305,8 @@ check-eco-silent-stop: $(ECO)/src/patches.txt
 	  echo "-v $(STOP_CELLS)/sg13g2_udp.v"; echo "-v $(STOP_CELLS)/sg13g2_stdcell.v"; } > $(STOP_CHECK)/files.f
 	@echo "silent stop: $(STOP_CHECK)/sim.log"
 	$(SIMULATOR) $(STOP_CHECK)/files.f moraine_tb 1 1 +test=silent_stop > $(STOP_CHECK)/sim.log 2>&1 || true
-	@grep -E "^silent stop|BENCH|BUSY" $(STOP_CHECK)/sim.log | head -6
-	@grep -q "BENCH PASS" $(STOP_CHECK)/sim.log || { echo "silent stop: FAIL, BUSY did not fall within its bound (design review R23)"; exit 1; }
+	@grep -E "BUSY|BENCH" $(STOP_CHECK)/sim.log | head -12
+	@grep -q "BENCH PASS" $(STOP_CHECK)/sim.log || { echo "silent stop: FAIL, BUSY did not fall within its bound (design review R23 to R26)"; exit 1; }
 	@echo "silent stop: PASS"
 .PHONY: check-eco-silent-stop
 
