@@ -11,33 +11,39 @@ def = "$build/eco/rfi_band/final.def"
 gds = "$build/eco/rfi_band/final.gds"
 
 # The released partition, which the ECO keeps but for the cells it removes and the flops it adds
-# The removed cells are the dropped register late_pending, the gates swept behind it and the release's hold
-# buffers on its scan link; the added flops are the drain's backlog count, last tested slot and short-slot
-# bit and the flagger's leave_blocked, which join the clock tree.
+# The removed cells are the dropped register late_pending and the gates and release repair buffers swept
+# behind it and behind the changed slot and drain registers. The added flops are the drain's backlog count,
+# last tested slot and short-slot bit and the flagger's leave_blocked, which join the clock tree.
 [frozen]
 start = "$build/eco/start/rfi_band.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_drain.waiting*", "u_drain.tested_slot*", "u_drain.short_slot*", "u_drain.u_flagger.leave_blocked*",
     "u_drain.late_pending*", "_20710_", "_20711_", "_20712_", "_20713_", "_20763_", "_20764_", "_20765_",
-    "_20766_", "_20768_", "_20769_", "_20771_", "_20772_", "_20774_", "_20775_", "_21157_", "_24288_",
-    "_24289_", "_24292_", "_35208_", "_36686_", "_36687_", "_36690_"]
-reason = "the ECO removes the dropped register, the gates swept behind it and the hold buffers on its scan link, and adds the new registers to the clock tree, as the partition's ECO report lists"
+    "_20766_", "_20768_", "_20769_", "_20771_", "_20772_", "_20774_", "_20775_", "_21157_", "_21288_",
+    "_21289_", "_21292_", "_21293_", "_21294_", "_21295_", "_21296_", "_21297_", "_21298_", "_21299_",
+    "_21300_", "_21301_", "_21302_", "_21303_", "_21304_", "_21305_", "_21306_", "_21307_", "_21419_",
+    "_21420_", "_21422_", "_21424_", "_21425_", "_21428_", "_21429_", "_21430_", "_21433_", "_21435_",
+    "_21436_", "_21438_", "_21439_", "_21441_", "_21442_", "_24288_", "_24289_", "_24292_", "_24555_",
+    "_24556_", "_24576_", "_24577_", "_24578_", "_35184_", "_35185_", "_35204_", "_35205_", "_35206_",
+    "_35207_", "_35208_", "_36686_", "_36687_", "_36689_", "_36690_", "_36915_", "_36916_", "rebuffer3670",
+    "rebuffer3671", "rebuffer3672"]
+reason = "the ECO removes the dropped register and the gates that the change stage sweeps, and adds the new registers to the clock tree, as the partition's ECO report lists"
 
 # Size of the change, from the patch before the layout
-# The change stage copies 457 gates and 18 registers (475 cells). Allowing half as much again for hold and
+# The change stage copies 552 gates and 18 registers (570 cells). Allowing half as much again for hold and
 # fanout repair and tie cells gives the bound on added cells, a quarter of the patch bounds the swept cells,
 # and two nets a patch cell bounds the nets whose wires change.
 [[goal]]
 figure = "cells_added"
-max = 712
+max = 855
 
 [[goal]]
 figure = "cells_removed"
-max = 119
+max = 142
 
 [[goal]]
 figure = "nets_rerouted"
-max = 950
+max = 1140
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
