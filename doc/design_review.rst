@@ -213,7 +213,7 @@ named by their plusargs.
      - hang, outside the range
      - Closed in release 1.1. A ``smp_first`` in that cycle is no boundary, its sample belongs to the ending
        slot, and the carried boundary of R23 begins the last slot.
-     - ``test=silent_stop`` case CASE_FALL_FIRST
+     - ``test=silent_stop`` case fall_first (still set 111,303 cycles after the write before the fix)
    * - R28
      - The derivation of the bound counted the fall of ``run`` from the write without its two register stages,
        counted a number within three strobes of its own where a silent stream at M = 1 adds the tester's

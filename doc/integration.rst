@@ -15,13 +15,12 @@ Release 1.1
 -----------
 
 Release 1.1 changes the logic so that a run can always be stopped. In release 1.0 an M below the specified 16,
-written by mistake, could leave ``BUSY`` set until a core reset. In release 1.1 such a run gives unspecified
-sums, but ``BUSY`` falls within M · 128 + 26,624 cycles of the write that clears ``RUN`` (with ``res_ready``
-high), and ``LATE_SLOTS`` counts the slots that left late. The specification's section on late slots gives the
-behaviour, and design review rows R17 to R22 the faults behind it. In range nothing changes: the records, the
-east stream and its timing are those of release 1.0. One case is still open in both releases: at M = 1, a run
-cleared while the sample streams are silent leaves ``BUSY`` set until a core reset (design review R23), so
-software should keep M from 16 to 1,024 with either release.
+written by mistake, could leave ``BUSY`` set until a core reset, at M = 1 even with silent sample streams. In
+release 1.1 such a run gives unspecified sums, but ``BUSY`` falls within M · 128 + 27,648 cycles of the write
+that clears ``RUN`` (with ``res_ready`` high), and ``LATE_SLOTS`` counts the slots that left late. The
+specification's sections on slot boundaries and late slots give the behaviour, and design review rows R17 to
+R28 the faults behind it. In range nothing changes: the records, the east stream and its timing are those of
+release 1.0. With release 1.0, keep M from 16 to 1,024.
 
 The change was made as an ECO on the released routed databases of both levels. Ports, pins, pin order,
 outline, power grid and clock tree are kept, and no released cell moved. What you must replace:
