@@ -223,6 +223,17 @@ named by their plusargs.
      - The section gives the bound once, as a sum of upper estimates (M · 128 + 27,551 against the stated
        M · 128 + 27,648), and the bench uses the specification's figure.
      - reading; 25 waiting slots were reached and not passed in 75 of 240 random-stream runs at M = 1
+   * - R29
+     - At M = 1, where boundaries come exactly 128 cycles apart, the last entries of a test pass carry the next
+       slot's number, as in release 1.0, and the drain counts that number when the pass ends. The section on
+       late slots said that a slot counts when its own test pass ends, so the count that it defined ran one behind the
+       design's for about a pass, and a check that follows the text fails the design at the short-slot
+       threshold.
+     - text, outside the range
+     - The section states that the number of the last entry counts when the pass ends.
+     - a scratch monitor inside the partition on a continuous one-band run at M = 1; the bench sees only the
+       top's pins, where the effect is the timing of records and ``DROPPED_RECORDS``, which the
+       specification leaves open
 
 R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
 requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
@@ -233,7 +244,8 @@ top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced star
 and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
 ``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R26 were found after release 1.1's first ECO,
 while a bench run was sought that reaches the two surviving mutants of ``passed_ahead``. Their fix was read
-in the same way, and R27 and R28 are that reading's findings, fixed before the ECO was run again. Cases run in
+in the same way, and R27 and R28 are that reading's findings, fixed before the ECO was run again. R29 came
+up while a bench check was sought for a surviving mutant of the new count. Cases run in
 that reading that held: 104 in-range scenarios at M = 16, 17, 31 and 1,024 (silent streams, irregular
 spectra, valid gaps, one and three bands, L of 3 and 255, a run across the 8-bit wrap, two runs back to back)
 give the same ``rpt_``, ``fus_``, ``rei_`` and east-stream transfers, ``BUSY`` edges and counters as release

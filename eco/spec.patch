@@ -38,7 +38,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  Samples are integrated only inside a slot. Samples that arrive after ``run`` falls and before the boundary
  that follows belong to the last slot, and samples before the first boundary of a run or after the last are
  not integrated. The first spectrum of a slot runs from its boundary to the next ``smp_first``. A sample's
-@@ -150,13 +159,59 @@
+@@ -150,13 +159,60 @@
  
  Slot n may leave when the fused flags of slots n to n + Wt have all arrived, counting slots after the last
  slot as arrived. Re-integration then reads its 128 S1 values from the tile buffer in spectrum order and sends
@@ -82,9 +82,10 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
 +(see slot boundaries), and to a number whose window found no ``smp_first`` when the next window finds one in
 +its first cycle. At M = 1 a test pass can also be cut short, when spectra shorter than 128 samples bring the
 +next boundary less than 128 cycles after the previous one. The next test pass then begins at once, and the
-+report of the earlier slot stops where it was cut. A slot counts as tested when its test pass ends. When a
-+test pass begins, every earlier number that has not counted yet counts as well, whether it had no test pass
-+or its pass was cut short. The partition leaves every number that counts, so that every band leaves every
++report of the earlier slot stops where it was cut. Where boundaries come exactly 128 cycles apart at M = 1,
++the last entries of a test pass carry the next slot's number. A slot counts as tested when its test pass ends,
++and so does the number that the last entry carries. When a test pass begins, every earlier number that has not
++counted yet counts as well, whether it had no test pass or its pass was cut short. The partition leaves every number that counts, so that every band leaves every
 +slot number of the run. A number without a test pass gets no fused flags and leaves late.
 +
 +A whole slot starts only while at most 15 tested slots wait, itself among them, and leaves within 1,024
@@ -105,7 +106,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  Test mode
  ~~~~~~~~~
-@@ -213,6 +268,11 @@
+@@ -213,6 +269,11 @@
  read, add and write. With L of 1 every value goes straight to the result buffer. A record thus depends only on
  its own slots.
  
