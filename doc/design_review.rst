@@ -226,9 +226,9 @@ named by their plusargs.
    * - R29
      - At M = 1, where boundaries come exactly 128 cycles apart, the last entries of a test pass carry the next
        slot's number, as in release 1.0, and the drain counts that number when the pass ends. The section on
-       late slots said that a slot counts when its own test pass ends, so the count that it defined ran one behind the
-       design's for about a pass, and a check that follows the text fails the design at the short-slot
-       threshold.
+       late slots said that a slot counts when its own test pass ends, so the count that it defined ran one
+       behind the design's for about a pass, and a check that follows the text fails the design at the
+       short-slot threshold.
      - text, outside the range
      - The section states that the number of the last entry counts when the pass ends.
      - a scratch monitor inside the partition on a continuous one-band run at M = 1; the bench sees only the
