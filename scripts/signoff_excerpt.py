@@ -31,7 +31,7 @@ def main():
         sys.exit(f"excerpt: no run of {name} in {args.log}")
     block = []
     for line in lines[start[-1]:]:
-        if line.startswith(("PASS ", "FAIL ", "ERROR ", "N/A ", "SIGNOFF ", "signoff ", "        note:", "        fail")):
+        if line.startswith(("PASS ", "FAIL ", "OPEN ", "ERROR ", "N/A ", "SIGNOFF ", "signoff ", "        note:", "        fail")):
             block.append(line)
         if line.startswith("SIGNOFF "):
             break
