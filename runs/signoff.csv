@@ -30,8 +30,8 @@ moraine_eco,exceptions,14
 moraine_eco,hold_slack_ns,0.06625
 moraine_eco,max_delays_ns,87.98
 moraine_eco,period_ns,8.68
-moraine_eco,power_mw,155.428
-moraine_eco,setup_slack_ns,0.67556
+moraine_eco,power_mw,155.485
+moraine_eco,setup_slack_ns,0.677642
 moraine_eco,synth_cells,23272
 moraine_eco,timed_endpoints,26026
 moraine_eco,wire_length_um,1.79574e+06
@@ -58,16 +58,16 @@ rfi_band_eco,bench_activity_start_ns,18264
 rfi_band_eco,bench_blank_latency_cycles,4
 rfi_band_eco,bench_cycles,27717
 rfi_band_eco,bench_samples_per_kcycle,4000
-rfi_band_eco,cell_area_um2,408616
+rfi_band_eco,cell_area_um2,409247
 rfi_band_eco,core_area_um2,1.35759e+06
 rfi_band_eco,die_area_um2,1.37226e+06
 rfi_band_eco,excepted_endpoints,5168
 rfi_band_eco,exceptions,6
-rfi_band_eco,hold_slack_ns,0.078673
+rfi_band_eco,hold_slack_ns,0.077254
 rfi_band_eco,max_delays_ns,29.3
 rfi_band_eco,period_ns,8.68
-rfi_band_eco,power_mw,32.5278
-rfi_band_eco,setup_slack_ns,0.246993
-rfi_band_eco,synth_cells,21390
+rfi_band_eco,power_mw,32.542
+rfi_band_eco,setup_slack_ns,0.24198
+rfi_band_eco,synth_cells,21461
 rfi_band_eco,timed_endpoints,26192
-rfi_band_eco,wire_length_um,1.41755e+06
+rfi_band_eco,wire_length_um,1.42209e+06

@@ -1,24 +1,24 @@
-# Excerpt of build/eco/moraine/eco_report.txt from run r13 (r12 clone, ECO stages at commit c795c12)
+# Excerpt of build/eco/moraine/eco_report.txt from run r14 (ECO stages at commit 6062888)
 Top ECO on the ECO'd partition
 
 Timing of the released top on the ECO'd partition
 func   slow  setup wns    0.541 tns      0.000   hold wns    0.204 tns      0.000   met
 shift  slow  setup wns   19.495 tns      0.000   hold wns    0.220 tns      0.000   met
 bist   slow  setup wns    0.541 tns      0.000   hold wns    0.204 tns      0.000   met
-func   typ   setup wns    1.447 tns      0.000   hold wns    0.107 tns      0.000   met
+func   typ   setup wns    1.446 tns      0.000   hold wns    0.107 tns      0.000   met
 shift  typ   setup wns   21.535 tns      0.000   hold wns    0.121 tns      0.000   met
-bist   typ   setup wns    1.447 tns      0.000   hold wns    0.107 tns      0.000   met
-func   fast  setup wns    1.922 tns      0.000   hold wns    0.056 tns      0.000   met
+bist   typ   setup wns    1.446 tns      0.000   hold wns    0.107 tns      0.000   met
+func   fast  setup wns    1.921 tns      0.000   hold wns    0.056 tns      0.000   met
 shift  fast  setup wns   22.738 tns      0.000   hold wns    0.063 tns      0.000   met
-bist   fast  setup wns    1.922 tns      0.000   hold wns    0.056 tns      0.000   met
+bist   fast  setup wns    1.921 tns      0.000   hold wns    0.056 tns      0.000   met
 
 Timing of the ECO'd top
 func   slow  setup wns    0.541 tns      0.000   hold wns    0.186 tns      0.000   met
 shift  slow  setup wns   19.460 tns      0.000   hold wns    0.220 tns      0.000   met
 bist   slow  setup wns    0.541 tns      0.000   hold wns    0.186 tns      0.000   met
-func   typ   setup wns    1.449 tns      0.000   hold wns    0.095 tns      0.000   met
+func   typ   setup wns    1.448 tns      0.000   hold wns    0.095 tns      0.000   met
 shift  typ   setup wns   21.514 tns      0.000   hold wns    0.121 tns      0.000   met
-bist   typ   setup wns    1.449 tns      0.000   hold wns    0.095 tns      0.000   met
+bist   typ   setup wns    1.448 tns      0.000   hold wns    0.095 tns      0.000   met
 func   fast  setup wns    1.924 tns      0.000   hold wns    0.050 tns      0.000   met
 shift  fast  setup wns   22.725 tns      0.000   hold wns    0.063 tns      0.000   met
 bist   fast  setup wns    1.924 tns      0.000   hold wns    0.050 tns      0.000   met
@@ -49,11 +49,11 @@ Summary (fill cells aside)
 
 Layout tool's timing after each step (setup and hold worst slack, ns)
   eco_route func_slow  setup wns    0.541 tns     0.000   hold wns    0.136 tns     0.000
-  eco_route func_fast  setup wns    1.921 tns     0.000   hold wns    0.009 tns     0.000
+  eco_route func_fast  setup wns    1.920 tns     0.000   hold wns    0.009 tns     0.000
   eco_route shift_slow setup wns   19.461 tns     0.000   hold wns    0.136 tns     0.000
   eco_route shift_fast setup wns   22.725 tns     0.000   hold wns    0.009 tns     0.000
   eco_repair func_slow  setup wns    0.541 tns     0.000   hold wns    0.172 tns     0.000
-  eco_repair func_fast  setup wns    1.921 tns     0.000   hold wns    0.047 tns     0.000
+  eco_repair func_fast  setup wns    1.920 tns     0.000   hold wns    0.047 tns     0.000
   eco_repair shift_slow setup wns   19.456 tns     0.000   hold wns    0.220 tns     0.000
   eco_repair shift_fast setup wns   22.723 tns     0.000   hold wns    0.063 tns     0.000
   eco func_slow  setup wns    0.541 tns     0.000   hold wns    0.172 tns     0.000
