@@ -43,7 +43,7 @@ outline, power grid and clock tree are kept, and no released cell moved. What yo
 
 Release 1.0 stays buildable from the same checkout: ``make signoff`` builds it first and then applies the ECO
 to its databases, so both releases' views come from one run. The figures of release 1.1 are in the README and
-in run records r12 and r13.
+in run records r12 to r14.
 
 Outline and orientation
 -----------------------

@@ -220,5 +220,45 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 311 cells added, 67 removed
+   * - r14 release 1.0, new machine
+     - 899899f (built at a459519)
+     - rfi_band
+     - GDS, SIGNOFF PASS
+     - +0.233 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - none
+     - 0
+     - as r12
+   * - r14 release 1.0, new machine
+     - 899899f (built at a459519)
+     - moraine
+     - GDS, SIGNOFF PASS
+     - +0.674 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - none
+     - 0
+     - as r12
+   * - r14 release 1.1, stop at M = 1
+     - ECO at 6062888
+     - rfi_band ECO
+     - GDS, SIGNOFF OPEN (goal nets_rerouted)
+     - +0.242 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - none
+     - 0
+     - 632 cells added, 73 removed
+   * - r14 release 1.1, stop at M = 1
+     - ECO at 6062888
+     - moraine ECO
+     - GDS, SIGNOFF OPEN (goal nets_rerouted, levels)
+     - +0.678 (sign-off); flat +0.215
+     - 0
+     - +0.066 (sign-off); flat +0.023
+     - none
+     - 0
+     - 311 cells added, 67 removed
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
