@@ -46,6 +46,7 @@ module band_drain #(
 );
 
     localparam int FIFO_DEPTH = 4;
+    localparam int BACKLOG_LIMIT = 16;
 
     typedef enum logic [2:0] {
         SETTLE,
@@ -84,9 +85,17 @@ module band_drain #(
     logic        read_pol;
     logic        leave_ready;
     logic        force_flags;
-    logic        late_pending;
-    logic [7:0]  unstarted_slot;
-    logic        deadline;
+    logic        short_slot;
+    logic        slot_tested;
+    logic [7:0]  counted_slot;
+    logic [7:0]  tested_slot;
+    logic [7:0]  slot_step;
+    logic [7:0]  waiting;
+    logic [7:0]  waiting_stepped;
+    logic [7:0]  waiting_held;
+    logic        slot_leaves;
+    logic        late;
+    logic        leave_blocked;
     logic        start_normal;
     logic        start_late;
     logic [63:0] final_flags;
@@ -208,17 +217,50 @@ module band_drain #(
         .fus_flag         (fus_flag),
         .leave_slot       (leave_slot),
         .leave_ready      (leave_ready),
+        .leave_blocked    (leave_blocked),
         .capture_slots    (state == PREP_SLOTS),
         .capture_channels (state == PREP_CHANNELS),
         .force_flags      (force_flags),
         .final_flags      (final_flags)
     );
 
-    // Find the slot whose deadline this test pass ends
-    assign unstarted_slot = ((state == SETTLE) || (state == WAIT)) ? leave_slot : leave_slot + 8'd1;
-    assign deadline = tp_valid && tp_last && (tp_slot == unstarted_slot + 8'(DEPTH - 1));
-    assign start_normal = (state == WAIT) && leave_ready && !late_pending;
-    assign start_late = (state == WAIT) && !start_normal && (deadline || late_pending);
+    // Count slots tested but not yet started
+    // A slot is late once D slots wait, since the test pass of slot n + D - 1 has then ended. Counting
+    // instead of matching one deadline catches every late slot however far the drain falls behind.
+    // A slot number that no test pass took (every second one on a silent stream at M = 1) still counts,
+    // so the drain leaves every number of the run, late, and its last slot is the top's.
+    // Count every earlier number when a test pass begins, and the pass's own slot when it ends
+    // At M = 1 a number with no test pass, or one whose pass the next cut short, would otherwise wait
+    // for the end of a later pass, and spectra shorter than 128 samples would bring dozens at once. The
+    // tail of a pass at M = 1 can carry the next slot's number, so a step below zero counts nothing.
+    assign counted_slot = tp_last ? tp_slot : tp_slot - 8'd1;
+    assign slot_step = tp_slot + ~tested_slot + {7'd0, tp_last};
+    assign slot_tested = tp_valid && (tp_last || (tp_first && !slot_step[7]));
+    assign late = (waiting >= 8'(DEPTH)) || leave_blocked;
+    assign start_normal = (state == WAIT) && leave_ready && !late && (waiting != 8'd0);
+    assign start_late = (state == WAIT) && late && (waiting != 8'd0);
+
+    // Form the count with and without the step, and pick one
+    // The step is counted_slot - tested_slot written as one sum, so that the new count is a single adder
+    // tree beside the test of its sign rather than behind it.
+    assign slot_leaves = start_normal || start_late;
+    assign waiting_stepped = waiting + tp_slot + ~tested_slot + {7'd0, tp_last} - {7'd0, slot_leaves};
+    assign waiting_held = waiting - {7'd0, slot_leaves};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting <= '0;
+            tested_slot <= 8'hFF;
+        end else if (run_start) begin
+            waiting <= '0;
+            tested_slot <= 8'hFF;
+        end else begin
+            waiting <= slot_tested ? waiting_stepped : waiting_held;
+            if (slot_tested) begin
+                tested_slot <= counted_slot;
+            end
+        end
+    end
 
     // Sequence the leaving slots
     always_ff @(posedge clk or negedge rst_n) begin
@@ -228,7 +270,7 @@ module band_drain #(
             leave_position <= '0;
             read_index <= '0;
             force_flags <= 1'b0;
-            late_pending <= 1'b0;
+            short_slot <= 1'b0;
             late_slot <= 1'b0;
         end else if (run_start) begin
             state <= SETTLE;
@@ -236,13 +278,10 @@ module band_drain #(
             leave_position <= '0;
             read_index <= '0;
             force_flags <= 1'b0;
-            late_pending <= 1'b0;
+            short_slot <= 1'b0;
             late_slot <= 1'b0;
         end else begin
-            late_slot <= deadline && !start_normal;
-            if (deadline && (state != WAIT)) begin
-                late_pending <= 1'b1;
-            end
+            late_slot <= start_late;
             case (state)
                 SETTLE: begin
                     state <= WAIT;
@@ -251,7 +290,7 @@ module band_drain #(
                     if (start_normal || start_late) begin
                         state <= PREP_SLOTS;
                         force_flags <= start_late;
-                        late_pending <= 1'b0;
+                        short_slot <= start_late && (waiting >= 8'(BACKLOG_LIMIT));
                     end
                 end
                 PREP_SLOTS: begin
@@ -261,9 +300,12 @@ module band_drain #(
                     state <= READ;
                     read_index <= '0;
                 end
+                // Send only the first and last values of a late slot far behind, to bound the backlog
+                // The top opens a record on a band's first value and steps the band's position on its
+                // last, so every band still moves on by every slot and the records stay aligned.
                 READ: begin
                     if (issue) begin
-                        read_index <= read_index + 7'd1;
+                        read_index <= (short_slot && (read_index == 7'd0)) ? 7'd127 : read_index + 7'd1;
                         if (read_index == 7'd127) begin
                             state <= SETTLE;
                             leave_slot <= leave_slot + 8'd1;

@@ -22,6 +22,7 @@ module band_flagger #(
 
     input  logic [7:0]  leave_slot,
     output logic        leave_ready,
+    output logic        leave_blocked,
     input  logic        capture_slots,
     input  logic        capture_channels,
     input  logic        force_flags,
@@ -53,6 +54,9 @@ module band_flagger #(
     logic [ROWS-1:0]     in_window;
     logic [ROWS-1:0]     window_q;
     logic [2:0]          arrived_ahead;
+    logic [2:0]          passed_ahead;
+    logic [2:0]          needed;
+    logic                blocked_next;
     logic                last_known;
     logic [7:0]          last_slot;
     logic [2:1]          beyond_last;
@@ -144,8 +148,11 @@ module band_flagger #(
     end
 
     // Place each row against the leaving slot
+    // A row counts as passed only up to D - 1 numbers ahead. A row further on is either one that left
+    // long ago or one whose test pass has already made D slots wait, so the leaving slot is late anyway.
     always_comb begin
         arrived_ahead = '0;
+        passed_ahead = '0;
         for (int r = 0; r < ROWS; r++) begin
             distance[r] = row_slot[r] - leave_slot;
             in_window[r] = row_valid[r] && ((distance[r] == 8'd0)
@@ -154,6 +161,9 @@ module band_flagger #(
             for (int k = 0; k < 3; k++) begin
                 if (row_valid[r] && row_arrived[r] && (distance[r] == 8'(k))) begin
                     arrived_ahead[k] = 1'b1;
+                end
+                if (row_valid[r] && row_arrived[r] && ((distance[r] - 8'(k + 1)) < 8'(DEPTH - 1 - k))) begin
+                    passed_ahead[k] = 1'b1;
                 end
             end
         end
@@ -166,14 +176,24 @@ module band_flagger #(
         && ((widen_slots < 2'd1) || arrived_ahead[1] || beyond_last[1])
         && ((widen_slots < 2'd2) || arrived_ahead[2] || beyond_last[2]);
 
+    // Give up on flags that were passed over
+    // Fused flags come in slot order, so once a later slot's have arrived, a needed slot whose flags
+    // have not will never get them. Only an overload makes the top skip a slot.
+    assign needed[0] = 1'b1;
+    assign needed[1] = (widen_slots >= 2'd1) && !beyond_last[1];
+    assign needed[2] = (widen_slots >= 2'd2) && !beyond_last[2];
+    assign blocked_next = |(needed & ~arrived_ahead & passed_ahead);
+
     // Register the window and leave condition
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_q <= '0;
             leave_ready <= 1'b0;
+            leave_blocked <= 1'b0;
         end else begin
             window_q <= in_window;
             leave_ready <= ready_next && !run_start;
+            leave_blocked <= blocked_next && !run_start;
         end
     end
 

@@ -42,6 +42,9 @@ module band_slot (
     logic        boundary_found;
     logic        boundary_forced;
     logic        boundary;
+    logic        boundary_carried;
+    logic        final_carried;
+    logic        final_met;
     logic        slot_opens;
     logic        slot_closes;
     logic        slot_complete;
@@ -71,11 +74,23 @@ module band_slot (
 
     // Place the boundary at the first smp_first in the window, or force it after the window
     assign first_seen = sample_valid && sample_first;
-    assign boundary_found = window_active && (window_position != 8'd128) && first_seen;
+    assign boundary_found = window_active && (window_position != 8'd128) && first_seen && !final_met;
     assign boundary_forced = window_open && !window_start && (window_count == 8'd128);
     assign boundary = boundary_found || boundary_forced;
     assign slot_opens = boundary && !window_final_now;
     assign slot_closes = boundary && in_slot;
+
+    // Carry a forced boundary that meets a window start into the next cycle
+    // At M = 1 the next strobe comes in the cycle in which a window forces its boundary, and the window
+    // would start again without one, so no slot would close on a silent stream. Loading the count with
+    // 128 forces the boundary one cycle later, where it opens the new strobe's slot and ends its window.
+    // If run fell instead, the carried boundary opens the last slot and the final window starts again.
+    // A smp_first in the cycle in which run falls is then no boundary, since it would end the run on the
+    // slot before the last and leave the last slot number without a test pass.
+    // Only that case leaves a window open with run low outside the final window.
+    assign boundary_carried = window_open && window_start && (window_count == 8'd128) && !boundary;
+    assign final_met = run_fall && window_open && (window_count == 8'd128);
+    assign final_carried = boundary_forced && !run && !window_final;
 
     // Judge the ending slot before the boundary sample counts
     assign slot_complete = slot_good && (spectrum_count == integration_length) && (sample_count == 8'd128);
@@ -97,9 +112,13 @@ module band_slot (
         end else begin
             run_last <= run;
             strobe_number <= strobe_number_now;
-            window_open <= window_active && !boundary;
-            window_final <= window_final_now;
-            if (window_active) begin
+            window_open <= (window_active && !boundary) || final_carried;
+            window_final <= (window_final_now && !boundary_carried) || final_carried;
+            if (boundary_carried) begin
+                window_count <= 8'd128;
+            end else if (final_carried) begin
+                window_count <= 8'd1;
+            end else if (window_active) begin
                 window_count <= window_position + 8'd1;
             end
         end

@@ -56,6 +56,8 @@ module long_integration (
     logic [3:0][1:0]  record_tag;
     logic [3:0]       slot_seen;
     logic [3:0][7:0]  seen_slot;
+    logic [3:0][2:0]  record_count;
+    logic [3:0]       ahead;
 
     // Arbitration
     logic             grant_phase;
@@ -139,12 +141,26 @@ module long_integration (
     assign last_position = long_length - 8'd1;
     assign direct = (long_length <= 8'd1);
 
+    // Hold a band that would open a record three records ahead of another enabled band
+    // Record tags have two bits, so a band further ahead would reuse the tag of a record still open.
+    // Bands drift apart only when overloaded slots leave short in some bands and whole in others.
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            ahead[b] = 1'b0;
+            for (int other = 0; other < 4; other++) begin
+                if ((other != b) && band_enable[other] && (3'(record_count[b] - record_count[other]) == 3'd3)) begin
+                    ahead[b] = 1'b1;
+                end
+            end
+        end
+    end
+
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             at_last[b] = (position[b] == last_position);
             at_first[b] = (position[b] == 8'd0);
             first_handover[b] = at_last[b] && (word_chan[b] == 6'd0) && !word_pol[b];
-            held[b] = !running && first_handover[b] && !record_open[record_tag[b]] && !half_free;
+            held[b] = first_handover[b] && (ahead[b] || (!running && !record_open[record_tag[b]] && !half_free));
         end
     end
 
@@ -214,11 +230,13 @@ module long_integration (
         if (!rst_n) begin
             position <= '0;
             record_tag <= '0;
+            record_count <= '0;
             slot_seen <= '0;
             seen_slot <= '0;
         end else if (run_start) begin
             position <= '0;
             record_tag <= '0;
+            record_count <= '0;
             slot_seen <= '0;
         end else if (take && take_end) begin
             slot_seen[take_band] <= 1'b1;
@@ -226,6 +244,7 @@ module long_integration (
             if (at_last[take_band] || direct) begin
                 position[take_band] <= 8'd0;
                 record_tag[take_band] <= record_tag[take_band] + 2'd1;
+                record_count[take_band] <= record_count[take_band] + 3'd1;
             end else begin
                 position[take_band] <= position[take_band] + 8'd1;
             end
