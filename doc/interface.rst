@@ -316,7 +316,7 @@ Top registers (TARGET 0)
      - [10:0] M, [23:16] L
      - M 16, L 1
      - setting
-     - Short integration length M (16 to 1,024 spectra) and long integration length L (1 to 255 slots). A write of M also writes M of every partition.
+     - Short integration length M (16 to 1,024 spectra) and long integration length L (1 to 255 slots). A write of M also writes M of every partition. An M from 1 to 15 gives unspecified results, and every run can still be stopped within the time that the specification's section on late slots gives.
    * - 0x05
      - OUTPUT_SHIFT
      - [5:0]
@@ -429,7 +429,7 @@ A write to TARGET 1 writes the register in every partition. All writes to partit
      - [15:0]
      - 0
      - RO
-     - Slots flagged whole because their fused flags came too late, saturating, cleared likewise
+     - Late slots, counted when they start to leave, saturating, cleared likewise
 
 Test access port
 ----------------
