@@ -91,7 +91,7 @@
       "+test=bist",
       "+test=bist +sram_fault=9",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=late +sram_fault=0 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=overload,silent_stop +sram_fault=0 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=backpressure",
       "+test=wrap +max_ns=9000000"
     ],

@@ -254,6 +254,11 @@ package moraine_model_pkg;
         int position;
         int samples;
         bit finished;
+        bit carry_pending;
+        int carry_slot;
+        bit carry_final;
+        bit final_carried;
+        bit final_first;
         longint s1[ENTRIES];
         longint s2[ENTRIES];
         slot_data slots[$];
@@ -267,6 +272,9 @@ package moraine_model_pkg;
             last_slot = -1;
             in_slot = 0;
             finished = 0;
+            carry_pending = 0;
+            final_carried = 0;
+            final_first = 0;
 
             // Strobe 0 came with RUN, before the tracker sees its first cycle
             window_open = 1;
@@ -333,17 +341,46 @@ package moraine_model_pkg;
         function void clock(longint cycle, bit valid, bit first, bit [15:0] data);
             longint offset;
             int j;
+            bit carried;
             if (finished) return;
-            offset = cycle - strobe_zero;
-            if (offset > 0 && offset % period == 0) begin
-                j = int'(offset / period);
-                window_open = 1;
-                window_end = cycle + SPECTRUM;
-                window_slot = (last_slot >= 0 && j > last_slot) ? -1 : j;
+
+            // Apply a forced boundary carried from the cycle before
+            carried = carry_pending;
+            if (carry_pending) begin
+                carry_pending = 0;
+                window_slot = carry_slot;
+                boundary(0);
+                if (carry_final) begin
+                    final_carried = 1;
+                    window_open = 1;
+                    window_end = cycle + SPECTRUM;
+                    window_slot = -1;
+                end
             end
+
+            // Open a window at a strobe or at the fall of run, or carry a forced boundary that meets it.
+            // Only M = 1 brings a strobe in the cycle in which a window forces its boundary. At the fall of
+            // run a smp_first in that cycle is no boundary, and its sample stays in the open slot.
+            offset = cycle - strobe_zero;
+            j = int'(offset / period);
+            if (offset > 0 && offset % period == 0 && !(last_slot >= 0 && j > last_slot + 1)) begin
+                bit fall = last_slot >= 0 && j > last_slot;
+                if (window_open && cycle == window_end && (fall || !(valid && first))) begin
+                    carry_pending = 1;
+                    carry_final = fall;
+                    carry_slot = carry_final ? window_slot : j;
+                    window_open = 0;
+                    if (fall && valid && first) final_first = 1;
+                end else begin
+                    window_open = 1;
+                    window_end = cycle + SPECTRUM;
+                    window_slot = (last_slot >= 0 && j > last_slot) ? -1 : j;
+                end
+            end
+
             if (window_open && cycle == window_end) boundary(0);
             if (finished) return;
-            if (window_open && valid && first) boundary(1);
+            if (window_open && valid && first && !carried) boundary(1);
             if (finished) return;
             if (valid && in_slot) accumulate(first, data);
         endfunction
@@ -447,6 +484,45 @@ package moraine_model_pkg;
                     late[b].last_slot = last_slot;
                 end
             end
+        endfunction
+
+        // Name the last slot before the clear is sent, for an M so short that the fall of run can come before
+        // the clear's answer; stop() must then find the same slot
+        function void plan_stop(int slot);
+            last_slot = slot;
+            for (int b = 0; b < BANDS; b++) begin
+                if (settings.band_enable[b]) begin
+                    early[b].last_slot = slot;
+                    late[b].last_slot = slot;
+                end
+            end
+        endfunction
+
+        // Slots begun and incomplete in each band, where slot numbers can pass without a slot (M = 1). Returns 0
+        // when the two strobe guesses differ, which leaves the counts open.
+        function bit count_slots(output int begun[BANDS], output int incomplete_slots[BANDS], output bit carried[BANDS],
+                                 output bit first_at_fall[BANDS]);
+            bit agree = 1;
+            for (int b = 0; b < BANDS; b++) begin
+                int number_early = 0;
+                int number_late = 0;
+                begun[b] = 0;
+                incomplete_slots[b] = 0;
+                carried[b] = 0;
+                first_at_fall[b] = 0;
+                if (!settings.band_enable[b]) continue;
+                foreach (early[b].slots[n]) if (!early[b].slots[n].complete) number_early++;
+                foreach (late[b].slots[n]) if (!late[b].slots[n].complete) number_late++;
+                if (early[b].slots.size() != late[b].slots.size() || number_early != number_late
+                        || early[b].final_carried != late[b].final_carried || early[b].final_first != late[b].final_first) begin
+                    agree = 0;
+                end
+                begun[b] = early[b].slots.size();
+                incomplete_slots[b] = number_early;
+                carried[b] = early[b].final_carried;
+                first_at_fall[b] = early[b].final_first;
+            end
+            return agree;
         endfunction
 
         function bit finished();

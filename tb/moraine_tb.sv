@@ -129,6 +129,9 @@ module moraine_tb;
     end
     assign tap_pins.tdo = tdo;
 
+    // Stuck cell of the accumulator models, in bank 0
+    localparam int STUCK_ENTRY = 37;
+
     // Bench state
     ring_driver_pkg::ring_driver ring;
     tap_driver_pkg::tap_driver tap;
@@ -152,6 +155,19 @@ module moraine_tb;
     string test;
     longint unsigned seed;
     longint max_ns;
+    longint stop_cycle;
+    int stop_records;
+    int stuck_word;
+
+    // Samples as the model takes them, kept while a run's strobe is still to be found
+    typedef struct {
+        longint      cycle;
+        logic [3:0]  valid;
+        logic [3:0]  first;
+        logic [63:0] data;
+    } kept_sample;
+    bit keep_samples;
+    kept_sample kept_samples[$];
 
     initial begin
         cycle = 0;
@@ -162,6 +178,8 @@ module moraine_tb;
         blank_latency_worst = 0;
         blank_events = 0;
         measure_latency = 0;
+        stuck_word = -1;
+        keep_samples = 0;
         sram_fault_pkg::enable_check = 0;
 
         rst_n = 1'b0;
@@ -188,6 +206,14 @@ module moraine_tb;
         reset_cycles = rst_n ? 0 : reset_cycles + 1;
         if (rst_n && res_valid === 1'b1 && res_ready === 1'b1) last_word_moved = res_data;
         if (model.run != null && !model.run.finished()) model.run.clock(cycle, smp_valid, smp_first, smp_data);
+        if (keep_samples) begin
+            kept_sample seen;
+            seen.cycle = cycle;
+            seen.valid = smp_valid;
+            seen.first = smp_first;
+            seen.data = {smp_data[3], smp_data[2], smp_data[1], smp_data[0]};
+            kept_samples.push_back(seen);
+        end
         for (int b = 0; b < 4; b++) begin
             expected_blank = model.blank[b].clock(smp_valid[b], smp_data[b]);
             if (!rst_n) begin
@@ -360,6 +386,8 @@ module moraine_tb;
         while (source.grid < spectra * 128) @(posedge clk);
         access(1, 0, TOP_CONTROL, 32'd0, status, value);
         if (status != STATUS_OK) fail($sformatf("RUN clear refused with status %0d", status));
+        stop_cycle = ring.request_end_cycle - 8;
+        stop_records = sink.records.size();
         model.run.stop(ring.request_end_cycle - 8, ring.response_cycle + 8);
         $display("%0t: RUN cleared in slot %0d", $time, model.run.last_slot);
         read_status(value);
@@ -409,6 +437,11 @@ module moraine_tb;
             if (expected.size() == 0) begin
                 fail($sformatf("record received with none expected (word 0 0x%016h)", got.words[0]));
                 return;
+            end
+
+            // Take the one sum that a stuck accumulator cell reaches from the record itself
+            if (stuck_word >= 0 && expected[0].index % 2 == 0) begin
+                expected[0].words[stuck_word][32 * (STUCK_ENTRY % 2) +: 24] = got.words[stuck_word][32 * (STUCK_ENTRY % 2) +: 24];
             end
             difference = expected[0].first_difference(got);
             if (difference >= 0 && allow_drops) begin
@@ -981,40 +1014,83 @@ module moraine_tb;
         run_slots(2, seed + 51);
     endtask
 
-    // Late slots, reached by overloading the long integration. M = 4 lies below the specified range:
-    // a slot then fills in 512 cycles while the four bands' values take 1,024 cycles to be taken, so
-    // the drains fall behind and slot 4, and in some bands slot 3, misses the deadline at the end of
-    // the test pass of slot n + 3. The run stops after slot 7, so that the last deadline is that of
-    // slot 4: later ones would pass while a late slot still waits, which never happens with M in
-    // range. Which slots are late rests on the drain's timing, and a word read after its tile
-    // position was written again has no defined power, so only the counts of the records are checked:
-    // a band's part of a record either has the model's counts or none at all, and LATE_SLOTS counts
-    // the latter. The stuck cell that +sram_fault may give changes only sums, and BIST must find it.
-    task automatic test_late();
-        int fault = sram_fault_pkg::selected_bit();
-        int late_parts [4] = '{0, 0, 0, 0};
-        int on_time_parts [4] = '{0, 0, 0, 0};
-        int waited = 0;
-        result_record got;
-        bist_run(fault);
-        set_integration(4, 1);
-        $display("%0t: late: 8 slots with M = 4", $time);
-        start_run(seed + 80, 0, 0);
-        stop_run(7, 1);
-        while (!model.run.finished()) @(posedge clk);
-        cycles(256);
-        source.halt();
-        wait_not_busy();
-        model.finish(expected);
-        while (sink.records.size() < expected.size() && waited < 20000) begin
-            cycles(100);
-            waited += 100;
+    // Overload of the long integration, with M below the specified range and all four bands enabled. The
+    // top then takes a band's values of a slot more slowly than the slots fill, so the drains fall behind
+    // and slots leave late with every cell flagged. A word read after its tile position was written again
+    // has no defined power, so only the counts of the records are checked: a band's part of a record
+    // either has the model's counts or none at all, and LATE_SLOTS counts the latter. Every run is
+    // cleared, and BUSY must fall within M·128 + 27,648 cycles of the write that clears RUN.
+    localparam longint DRAIN_CYCLES = 27_648;
+    localparam int SHORT_SPECTRA_SLOTS = 80;
+    localparam int LONG_SILENCE_SLOTS = 116;
+
+    int late_parts [4];
+    int on_time_parts [4];
+    int first_late [4];
+    string part_marks [4];
+    bit late_at_stop;
+
+    // Poll STATUS from the write that cleared RUN until BUSY falls. The time runs from the earliest
+    // cycle at which the write can have acted to the answer of the first read that saw BUSY low, so it
+    // is at most one read longer than the true time.
+    task automatic measure_busy_fall(string name, longint bound, output longint took);
+        logic [31:0] value;
+        longint waited = 0;
+        took = -1;
+        while (took < 0 && waited <= 4 * bound) begin
+            if (waited > bound) cycles(2000);
+            read_status(value);
+            waited = ring.response_cycle - stop_cycle;
+            if (value[1] !== 1'b1) took = waited;
         end
-        cycles(600);
-        if (sink.records.size() != expected.size()) fail($sformatf("late: %0d records, expected %0d", sink.records.size(), expected.size()));
+        if (took < 0) begin
+            fail($sformatf("%s: BUSY still set %0d cycles after the write that cleared RUN, bound %0d", name, waited, bound));
+        end else if (took > bound) begin
+            fail($sformatf("%s: BUSY fell %0d cycles after the write that cleared RUN, bound %0d", name, took, bound));
+        end else if (value[3:0] !== 4'b0000) begin
+            fail($sformatf("%s: STATUS 0x%01h after BUSY fell", name, value[3:0]));
+        end
+    endtask
+
+    // One run at an M below the range, cleared into_slot spectra into slot last_slot. In a stress run a
+    // late slot may send only its first and last values, which leaves the other words of its part
+    // unspecified, and records may drop, so there only the wholly flagged parts are counted.
+    task automatic overload_run(int m, int last_slot, int into_slot, longint unsigned stream_seed, bit stress = 0);
+        longint bound = longint'(m) * SPECTRUM + DRAIN_CYCLES;
+        longint took;
+        int received;
+        int record_number = 0;
+        logic [31:0] value;
+        result_record got;
+        set_integration(m, 1);
+        $display("%0t: overload: %0d slots with M = %0d", $time, last_slot + 1, m);
+        start_run(stream_seed, 0, 0);
+        stop_run(last_slot, into_slot);
+
+        // Poll BUSY while the streams pass the last boundary
+        fork
+            measure_busy_fall("overload", bound, took);
+            begin
+                while (!model.run.finished()) @(posedge clk);
+                cycles(256);
+                source.halt();
+            end
+        join
+        if (took < 0) return;
+        $display("%0t: overload: BUSY fell %0d cycles after RUN was cleared at M = %0d, bound %0d", $time, took, m, bound);
+        model.finish(expected);
+        cycles(20);
+        received = sink.records.size();
+        if (!stress && received != expected.size()) fail($sformatf("overload: %0d records, expected %0d", received, expected.size()));
 
         // Sort each band's part of each record into on time or late
-        while (sink.records.size() > 0 && expected.size() > 0) begin
+        for (int b = 0; b < 4; b++) begin
+            late_parts[b] = 0;
+            on_time_parts[b] = 0;
+            first_late[b] = -1;
+            part_marks[b] = "";
+        end
+        while (sink.records.size() > 0 && (stress || expected.size() > 0)) begin
             got = sink.records.pop_front();
             for (int b = 0; b < 4; b++) begin
                 bit same = 1;
@@ -1022,43 +1098,401 @@ module moraine_tb;
                 bit any_expected = 0;
                 for (int c = 0; c < 64; c++) begin
                     logic [63:0] word = got.words[64 * b + c];
-                    logic [63:0] wanted = expected[0].words[64 * b + c];
+                    logic [63:0] wanted = stress ? 64'd0 : expected[0].words[64 * b + c];
                     if (word[63:56] !== wanted[63:56] || word[31:24] !== wanted[31:24]) same = 0;
                     if (word[63:56] !== 8'd0 || word[31:24] !== 8'd0) empty = 0;
                     if (wanted[63:56] != 8'd0 || wanted[31:24] != 8'd0) any_expected = 1;
                 end
-                if (!any_expected) begin
-                    fail($sformatf("late: the model flags every cell of slot %0d band %0d, so a late slot cannot be told apart", expected[0].index, b));
+                if (empty) begin
+                    late_parts[b]++;
+                    if (first_late[b] < 0) first_late[b] = record_number;
+                    part_marks[b] = {part_marks[b], "L"};
+                end else if (stress) begin
+                    part_marks[b] = {part_marks[b], "?"};
+                end else if (!any_expected) begin
+                    fail($sformatf("overload: the model flags every cell of slot %0d band %0d, so a late slot cannot be told apart", expected[0].index, b));
                 end else if (same) begin
                     on_time_parts[b]++;
-                end else if (empty) begin
-                    late_parts[b]++;
+                    part_marks[b] = {part_marks[b], "."};
                 end else begin
-                    fail($sformatf("late: slot %0d band %0d has neither the model's counts nor every cell flagged", expected[0].index, b));
+                    fail($sformatf("overload: slot %0d band %0d has neither the model's counts nor every cell flagged", expected[0].index, b));
                 end
             end
-            void'(expected.pop_front());
+            if (!stress) void'(expected.pop_front());
+            record_number++;
         end
         sink.records.delete();
         expected.delete();
 
-        // Every band has early slots on time and later ones late, each counted
+        // A slot that had begun to leave when RUN was cleared has its record among the next two
+        late_at_stop = 1;
         for (int b = 0; b < 4; b++) begin
-            $display("late: band %0d, %0d slots on time, %0d late", b, on_time_parts[b], late_parts[b]);
-            if (late_parts[b] == 0 || on_time_parts[b] == 0) fail($sformatf("late: band %0d has %0d slots on time and %0d late", b, on_time_parts[b], late_parts[b]));
-            reg_expect(4 + b, BAND_LATE_SLOTS, 32'(late_parts[b]), $sformatf("band %0d LATE_SLOTS", b));
-            reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'd0, $sformatf("band %0d INCOMPLETE_SLOTS", b));
+            if (stop_records + 1 >= part_marks[b].len() || part_marks[b][stop_records] != "L" || part_marks[b][stop_records + 1] != "L") late_at_stop = 0;
         end
-        reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, "DROPPED_RECORDS");
-        model.run = null;
 
-        // LATE_SLOTS is cleared when the next run starts
-        set_integration(16, 1);
-        start_run(seed + 81, 0, 0);
-        cycles(40);
-        for (int b = 0; b < 4; b++) reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("band %0d LATE_SLOTS after RUN", b));
-        stop_run(0);
-        finish_run(0, 0, fault < 0);
+        // Compare LATE_SLOTS with the flagged parts once every slot has left
+        for (int b = 0; b < 4; b++) begin
+            reg_read(4 + b, BAND_LATE_SLOTS, value);
+            $display("overload: band %0d %s, %0d of %0d parts late, LATE_SLOTS %0d", b, part_marks[b], late_parts[b], received, value);
+            if (stress && int'(value) < late_parts[b]) begin
+                fail($sformatf("overload: band %0d LATE_SLOTS %0d below its %0d parts flagged whole", b, value, late_parts[b]));
+            end else if (!stress && int'(value) != late_parts[b]) begin
+                fail($sformatf("overload: band %0d LATE_SLOTS %0d, %0d parts flagged whole", b, value, late_parts[b]));
+            end
+            if (!stress) reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'(model.incomplete_count[b]), $sformatf("band %0d INCOMPLETE_SLOTS", b));
+        end
+        if (stress) begin
+            reg_read(0, TOP_DROPPED_RECORDS, value);
+            $display("overload: %0d records of %0d slots received, DROPPED_RECORDS %0d", received, last_slot + 1, value);
+        end else begin
+            reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, "DROPPED_RECORDS");
+        end
+        model.run = null;
+    endtask
+
+    // Runs at M = 1, below the specified range, where each strobe comes exactly one window after the one
+    // before. A window that finds no smp_first then forces its boundary in the cycle of the next strobe or
+    // of the fall of run, and the boundary is carried one cycle. Each run is cleared, and BUSY must fall
+    // within 128 + 27,648 cycles of the write.
+    int slots_begun [4];
+    int slots_incomplete [4];
+    bit final_carried [4];
+    bit final_first [4];
+    longint single_took;
+
+    // Clear RUN early in slot last_slot. The model is told the slot before the write, because at M = 1
+    // the partitions' run can fall before the write's answer comes back. The write must land at least
+    // 14 cycles after the latest guess of the strobe, so the read before it measures how long a request
+    // takes to reach the node.
+    task automatic clear_in_slot(string name, int last_slot);
+        int status;
+        logic [31:0] value;
+        longint called;
+        longint request_cycles;
+        longint send_at;
+        called = cycle;
+        reg_read(0, TOP_SLOT_COUNT, value);
+        request_cycles = ring.request_end_cycle - called;
+        send_at = model.run.strobe_late + longint'(last_slot) * SPECTRUM + 14 + 8 - request_cycles;
+        if (cycle >= send_at) fail($sformatf("%s: slot %0d has begun before RUN can be cleared in it", name, last_slot));
+        while (cycle < send_at) @(posedge clk);
+
+        // Clear RUN and check that both strobe guesses put the write in the planned slot
+        model.run.plan_stop(last_slot);
+        access(1, 0, TOP_CONTROL, 32'd0, status, value);
+        if (status != STATUS_OK) fail($sformatf("%s: RUN clear refused with status %0d", name, status));
+        stop_cycle = ring.request_end_cycle - 8;
+        stop_records = sink.records.size();
+        model.run.stop(ring.request_end_cycle - 8, ring.response_cycle + 8);
+        if (model.run.last_slot != last_slot) fail($sformatf("%s: RUN cleared in slot %0d, planned in slot %0d", name, model.run.last_slot, last_slot));
+        $display("%0t: %s: RUN cleared in slot %0d, between cycles %0d and %0d", $time, name, last_slot, stop_cycle, ring.response_cycle + 8);
+    endtask
+
+    // One run at M = 1 with the streams that the source's scenario gives, cleared in slot last_slot. With
+    // L = 1 every slot number leaves every band, so each number gives a record that is sent or dropped and
+    // counted. A number that began no slot has no test pass and leaves late, and every slot that ended
+    // without smp_first at both boundaries or with short spectra is incomplete.
+    task automatic single_spectrum_run(string name, int last_slot, longint unsigned stream_seed);
+        set_integration(1, 1);
+        $display("%0t: %s: %0d slots with M = 1", $time, name, last_slot + 1);
+        start_run(stream_seed, 0, 0);
+        clear_in_slot(name, last_slot);
+        judge_single_stop(name, last_slot);
+    endtask
+
+    // Wait for BUSY after a clear at M = 1, then count records and slots against the model
+    task automatic judge_single_stop(string name, int last_slot);
+        longint bound = SPECTRUM + DRAIN_CYCLES;
+        int received;
+        logic [31:0] dropped;
+        logic [31:0] value;
+        bit agree;
+
+        // Poll BUSY while the streams pass the last boundary
+        fork
+            measure_busy_fall(name, bound, single_took);
+            begin
+                while (!model.run.finished()) @(posedge clk);
+                cycles(256);
+                source.halt();
+            end
+        join
+        $display("%0t: %s: BUSY fell %0d cycles after RUN was cleared, bound %0d", $time, name, single_took, bound);
+        if (single_took < 0) return;
+
+        // Count the records against the slot numbers
+        cycles(20);
+        received = sink.records.size();
+        reg_read(0, TOP_DROPPED_RECORDS, dropped);
+        $display("%s: %0d records received and %0d dropped of %0d slot numbers", name, received, dropped, last_slot + 1);
+        if (received + int'(dropped) != last_slot + 1) begin
+            fail($sformatf("%s: %0d records received and %0d dropped, %0d slot numbers", name, received, dropped, last_slot + 1));
+        end
+
+        // Compare the slot counters with the model's slots
+        agree = model.run.count_slots(slots_begun, slots_incomplete, final_carried, final_first);
+        if (!agree) fail($sformatf("%s: the slots of the two strobe guesses differ, so the counters cannot be judged", name));
+        for (int b = 0; b < 4; b++) begin
+            string last_boundary = final_carried[b] ? (final_first[b] ? "carried past a smp_first" : "carried") : "not carried";
+            reg_read(4 + b, BAND_LATE_SLOTS, value);
+            $display("%s: band %0d, %0d slots begun, %0d incomplete, %0d numbers without a slot, LATE_SLOTS %0d, last boundary %s",
+                     name, b, slots_begun[b], slots_incomplete[b], last_slot + 1 - slots_begun[b], value, last_boundary);
+            if (int'(value) < last_slot + 1 - slots_begun[b] || int'(value) > last_slot + 1) begin
+                fail($sformatf("%s: band %0d LATE_SLOTS %0d, expected %0d to %0d", name, b, value, last_slot + 1 - slots_begun[b], last_slot + 1));
+            end
+            reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'(slots_incomplete[b]), $sformatf("%s: band %0d INCOMPLETE_SLOTS", name, b));
+        end
+        sink.records.delete();
+        expected.delete();
+        source.clear_scenario();
+        model.run = null;
+    endtask
+
+    // Strobe of a run at M = 1 found to the cycle, the cycle in which the model saw the streams begin, and
+    // the idle cycles that the gaps have added to each band
+    longint found_strobe;
+    longint stream_zero;
+    longint stream_delay [4];
+
+    function automatic longint spectrum_offset(longint cycles);
+        return ((cycles % SPECTRUM) + SPECTRUM) % SPECTRUM;
+    endfunction
+
+    // Find the strobe of a run at M = 1 to the cycle, among the cycles that the RUN write allows. Each round
+    // delays one spectrum of every band by a gap. The next window finds the delayed smp_first only if it
+    // lies within 128 cycles of that window's strobe, and otherwise the band counts one incomplete slot, so
+    // each band's count keeps the strobe cycles on one side of its gap.
+    task automatic find_strobe(string name);
+        longint candidates[$];
+        longint remaining[$];
+        longint probe_at [4];
+        longint gap [4];
+        longint pick;
+        longint settle;
+        logic [31:0] count [4];
+        logic [31:0] value;
+        int step [4];
+        found_strobe = -1;
+        stream_zero = -1;
+        for (longint z = model.run.strobe_early; z <= model.run.strobe_late; z++) candidates.push_back(z);
+
+        // Take the cycle in which the model saw channel 0 V of the first spectrum
+        cycles(4);
+        foreach (kept_samples[n]) begin
+            if (stream_zero < 0 && kept_samples[n].valid[0] && kept_samples[n].first[0]) stream_zero = kept_samples[n].cycle;
+        end
+        if (stream_zero < 0) begin
+            fail($sformatf("%s: no smp_first seen since the streams started", name));
+            return;
+        end
+        for (int b = 0; b < 4; b++) begin
+            stream_delay[b] = 0;
+            reg_read(4 + b, BAND_INCOMPLETE_SLOTS, count[b]);
+        end
+
+        for (int round = 1; round <= 8 && candidates.size() > 1; round++) begin
+            // Split the strobe cycles left into five groups, one gap a band
+            settle = 0;
+            for (int b = 0; b < 4; b++) begin
+                pick = candidates[((b + 1) * candidates.size()) / 5];
+                probe_at[b] = stream_delay[b] + SPECTRUM * ((cycle + 256 - stream_zero - stream_delay[b]) / SPECTRUM + 1);
+                gap[b] = 129 - spectrum_offset(stream_zero + probe_at[b] - pick);
+                source.gap_at[b].push_back(probe_at[b]);
+                source.gap_length[b].push_back(gap[b]);
+                stream_delay[b] += gap[b];
+                if (stream_zero + probe_at[b] + gap[b] > settle) settle = stream_zero + probe_at[b] + gap[b];
+            end
+
+            // Wait for the slot after each delayed smp_first to end
+            while (cycle < settle + 2 * SPECTRUM) @(posedge clk);
+
+            // Keep the strobe cycles that give every band's count
+            for (int b = 0; b < 4; b++) begin
+                reg_read(4 + b, BAND_INCOMPLETE_SLOTS, value);
+                step[b] = int'(value - count[b]);
+                count[b] = value;
+                if (step[b] > 1) fail($sformatf("%s: band %0d counted %0d incomplete slots for one gap", name, b, step[b]));
+            end
+            remaining.delete();
+            foreach (candidates[n]) begin
+                bit agree = 1;
+                for (int b = 0; b < 4; b++) begin
+                    bit missed = spectrum_offset(stream_zero + probe_at[b] - candidates[n]) + gap[b] >= 129;
+                    if (missed != (step[b] == 1)) agree = 0;
+                end
+                if (agree) remaining.push_back(candidates[n]);
+            end
+            candidates = remaining;
+            $display("%s: round %0d, gaps %0d %0d %0d %0d, incomplete slots +%0d +%0d +%0d +%0d, %0d strobe cycles left",
+                     name, round, gap[0], gap[1], gap[2], gap[3], step[0], step[1], step[2], step[3], candidates.size());
+        end
+        if (candidates.size() != 1) begin
+            fail($sformatf("%s: %0d strobe cycles agree with the counts", name, candidates.size()));
+            return;
+        end
+        found_strobe = candidates[0];
+        $display("%0t: %s: strobe 0 seen by the partitions in cycle %0d", $time, name, found_strobe);
+    endtask
+
+    // One run at M = 1 in which a valid smp_first reaches every band in the cycle in which its run falls,
+    // while the last strobe's window is at its forced boundary. The last spectrum of each band starts in
+    // the slot before the last, the streams are then silent, and one lone smp_first comes at the fall.
+    task automatic fall_first_run(string name, int slots_ahead, longint unsigned stream_seed);
+        int last_slot;
+        longint fall;
+        longint offset;
+        bit [15:0] data [BANDS];
+        set_integration(1, 1);
+        $display("%0t: %s: M = 1, clear %0d slots after the strobe is found", $time, name, slots_ahead);
+        kept_samples.delete();
+        keep_samples = 1;
+        start_run(stream_seed, 0, 0);
+        find_strobe(name);
+        if (found_strobe < 0) begin
+            keep_samples = 0;
+            return;
+        end
+
+        // Replay the kept samples into a model of the found strobe, between two edges
+        @(posedge clk);
+        #1;
+        model.start(found_strobe, found_strobe);
+        foreach (kept_samples[n]) begin
+            for (int b = 0; b < BANDS; b++) data[b] = kept_samples[n].data[16 * b +: 16];
+            model.run.clock(kept_samples[n].cycle, kept_samples[n].valid, kept_samples[n].first, data);
+        end
+        keep_samples = 0;
+        kept_samples.delete();
+
+        // Silence each band from its first spectrum in the last slot, and send one smp_first at the fall
+        last_slot = model.run.slot_now(cycle) + slots_ahead;
+        fall = found_strobe + longint'(last_slot + 1) * SPECTRUM;
+        for (int b = 0; b < 4; b++) begin
+            offset = spectrum_offset(stream_zero + stream_delay[b] - found_strobe);
+            source.silence_from[b] = fall - SPECTRUM + offset - stream_zero;
+            source.silence_to[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+            source.lone_first[b] = fall - stream_zero;
+        end
+        $display("%s: run falls in cycle %0d, after slot %0d", name, fall, last_slot);
+        clear_in_slot(name, last_slot);
+        judge_single_stop(name, last_slot);
+    endtask
+
+    // Silent stops, a smp_first at the fall of run, short spectra and a long silence at M = 1, each followed
+    // by an in-range run.
+    // +case=NAME runs one of them alone.
+    task automatic test_silent_stop();
+        string only = "";
+        void'($value$plusargs("case=%s", only));
+
+        // Silence every stream from slot 3, so that the windows of slots 3, 5, 7 and so on run full
+        if (only == "" || only == "silent_stop") begin
+            for (int b = 0; b < 4; b++) begin
+                source.silence_from[b] = 3 * SPECTRUM;
+                source.silence_to[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+            end
+            single_spectrum_run("silent stop", 12, seed + 99);
+            if (failures != 0) return;
+        end
+
+        // Clear RUN in slot 13, whose window runs full, so that the fall of run meets its forced boundary
+        if (only == "" || only == "carried_stop") begin
+            for (int b = 0; b < 4; b++) begin
+                source.silence_from[b] = 3 * SPECTRUM;
+                source.silence_to[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+            end
+            single_spectrum_run("carried stop", 13, seed + 100);
+            if (failures != 0) return;
+            for (int b = 0; b < 4; b++) begin
+                if (!final_carried[b]) fail($sformatf("carried stop: band %0d did not meet the fall of run with a forced boundary", b));
+            end
+            in_range_run(16, 0, seed + 101);
+            if (failures != 0) return;
+        end
+
+        // Send a smp_first in the cycle in which run falls on a forced boundary
+        if (only == "" || only == "fall_first") begin
+            fall_first_run("fall first", 4, seed + 106);
+            if (failures != 0) return;
+            for (int b = 0; b < 4; b++) begin
+                if (!final_carried[b] || !final_first[b]) fail($sformatf("fall first: band %0d saw no smp_first at the fall of run on a forced boundary", b));
+            end
+            in_range_run(16, 0, seed + 107);
+            if (failures != 0) return;
+        end
+
+        // Give spectra of 127 and 126 samples from slot 2 to the clear, so that test passes are cut short
+        if (only == "" || only == "short_spectra") begin
+            for (int b = 0; b < 4; b++) begin
+                source.short_spectra_from[b] = 2 * SPECTRUM;
+                source.short_spectra_to[b] = 64'h7FFF_FFFF_FFFF_FFFF;
+            end
+            single_spectrum_run("short spectra", SHORT_SPECTRA_SLOTS, seed + 102);
+            if (failures != 0) return;
+            in_range_run(16, 0, seed + 103);
+            if (failures != 0) return;
+        end
+
+        // Silence every stream for 110 strobes, then clear RUN a few slots after they resume
+        if (only == "" || only == "long_silence") begin
+            for (int b = 0; b < 4; b++) begin
+                source.silence_from[b] = 3 * SPECTRUM;
+                source.silence_to[b] = 113 * SPECTRUM;
+            end
+            single_spectrum_run("long silence", LONG_SILENCE_SLOTS, seed + 104);
+            if (failures != 0) return;
+            in_range_run(16, 0, seed + 105);
+        end
+    endtask
+
+    // An in-range run after an overload must give the model's records. A stuck cell of a band's S1 macro
+    // lies in bank 0 and changes one sum of every even slot, which the model cannot know.
+    task automatic in_range_run(int m, int last_slot, longint unsigned stream_seed);
+        int fault = sram_fault_pkg::selected_bit();
+        set_integration(m, 1);
+        $display("%0t: in-range run of %0d slots with M = %0d", $time, last_slot + 1, m);
+        if (fault >= 0 && fault < 16 && fault % 4 == 0) stuck_word = 64 * (fault / 4) + STUCK_ENTRY / 2;
+        start_run(stream_seed, 1200, 2);
+        stop_run(last_slot);
+        finish_run(0, 0);
+        stuck_word = -1;
+    endtask
+
+    // Overloads at M = 4, 6, 8 and 15, a stress run at M = 2, and in-range runs after them. BIST runs
+    // first, with the stuck cell that +sram_fault may give.
+    task automatic test_overload();
+        int fault = sram_fault_pkg::selected_bit();
+        bist_run(fault);
+        reg_expect(0, TOP_BAND_ENABLE, 32'hF, "BAND_ENABLE");
+
+        // Clear RUN at M = 4 while late slots leave
+        overload_run(4, 19, 1, seed + 80);
+        if (failures != 0) return;
+        for (int b = 0; b < 4; b++) begin
+            if (late_parts[b] == 0 || on_time_parts[b] == 0) fail($sformatf("overload: band %0d has %0d slots on time and %0d late at M = 4", b, on_time_parts[b], late_parts[b]));
+        end
+        if (!late_at_stop) fail($sformatf("overload: records %0d and %0d are not late in every band, so RUN was not cleared while a late slot left", stop_records, stop_records + 1));
+        $display("overload: RUN cleared while slot %0d or %0d left, both late in every band", stop_records, stop_records + 1);
+        in_range_run(16, 2, seed + 81);
+
+        // Let slots start late only after several on time, at M = 6
+        overload_run(6, 19, 3, seed + 82);
+        if (failures != 0) return;
+        for (int b = 0; b < 4; b++) begin
+            if (first_late[b] < 4) fail($sformatf("overload: band %0d has its first late slot at %0d at M = 6", b, first_late[b]));
+        end
+
+        // Run at M = 8 and 15, where the top keeps up
+        overload_run(8, 11, 3, seed + 83);
+        if (failures != 0) return;
+        overload_run(15, 7, 7, seed + 84);
+        if (failures != 0) return;
+        in_range_run(16, 1, seed + 85);
+
+        // Fill the backlog to 16 slots at M = 2
+        overload_run(2, 47, 0, seed + 86, 1);
+        if (failures != 0) return;
+        in_range_run(1024, 0, seed + 87);
     endtask
 
     //------------------------------------------------------------------
@@ -1372,22 +1806,37 @@ module moraine_tb;
         $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
         start_up();
         $display("%0t: out of reset", $time);
-        case (test)
-            "workload": test_workload();
-            "records": test_records();
-            "stop": test_stop();
-            "bands": test_bands();
-            "config": test_config();
-            "bist": test_bist();
-            "backpressure": test_backpressure();
-            "resets": begin
-                test_resets_ring();
-                test_resets_bist();
+        // Run the tests that +test names, one after another where commas separate them
+        begin
+            string names[$];
+            int from = 0;
+            for (int i = 0; i <= test.len(); i++) begin
+                if (i == test.len() || test[i] == ",") begin
+                    names.push_back(test.substr(from, i - 1));
+                    from = i + 1;
+                end
             end
-            "late": test_late();
-            "wrap": test_wrap();
-            default: fail($sformatf("unknown test %s", test));
-        endcase
+            foreach (names[n]) begin
+                if (names.size() > 1) $display("%0t: test %s", $time, names[n]);
+                case (names[n])
+                    "workload": test_workload();
+                    "records": test_records();
+                    "stop": test_stop();
+                    "bands": test_bands();
+                    "config": test_config();
+                    "bist": test_bist();
+                    "backpressure": test_backpressure();
+                    "resets": begin
+                        test_resets_ring();
+                        test_resets_bist();
+                    end
+                    "overload": test_overload();
+                    "silent_stop": test_silent_stop();
+                    "wrap": test_wrap();
+                    default: fail($sformatf("unknown test %s", names[n]));
+                endcase
+            end
+        end
         cycles(20);
         if (sink.records.size() != 0) fail($sformatf("%0d records left unchecked", sink.records.size()));
         $display("%0t: test %s done after %0d cycles, %0d records matched", $time, test, cycle, matched);

@@ -10,6 +10,8 @@ module rfi_band_tb;
     localparam int HOLD = 3;
     localparam int BIST_CYCLES = 31258;
     localparam int BIST_TOLERANCE = 3;
+    localparam int BACKLOG_LIMIT = 16;
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
     // Clock
     real period_ns;
@@ -111,8 +113,7 @@ module rfi_band_tb;
     int widen_channels;
     bit withheld [256];
     bit late_expected [256];
-    int late_send_slot;
-    int late_send_delay;
+    bit late_by_rule;
 
     // Slot model
     longint expected_s1 [256][128];
@@ -124,6 +125,22 @@ module rfi_band_tb;
     int window_slot;
     int last_slot;
     bit last_known;
+    bit boundary_due;
+    bit boundary_carried;
+    bit carry_final;
+    int carry_slot;
+    bit slot_good;
+    int slot_samples;
+    bit slot_begun [256];
+    longint slot_end [256];
+    int incomplete_slots;
+    longint fall_cycle;
+
+    // Single-spectrum runs: M = 1, a stream silent from one slot on, and only the order of reports and
+    // leaving slots checked, since silent slots hold no defined sums
+    bit single_spectrum;
+    int silence_slot;
+    bit silent;
 
     // Run control
     bit run_request;
@@ -132,6 +149,7 @@ module rfi_band_tb;
     bit run_active;
     int strobes_given;
     longint next_strobe;
+    longint slot_cycles;
 
     // Reports and fused flags
     bit tested [256];
@@ -139,6 +157,7 @@ module rfi_band_tb;
     longint pass_start [256];
     bit pass_begun [256];
     int overwritten;
+    int relabeled;
     int stalled_slot;
     int report_index;
     int report_slot;
@@ -148,9 +167,14 @@ module rfi_band_tb;
     int fus_current;
     int fus_channel;
     bit flags_stored [256];
+    longint flags_time [256];
+    int tested_count;
 
     // Re-integration stream
     bit stall;
+    bit short_slot;
+    int short_slots;
+    int late_slots;
     bit [15:0] ready_state;
     int leave_next;
     int leave_index;
@@ -224,6 +248,48 @@ module rfi_band_tb;
         end
     endfunction
 
+    // Cycle from which a slot is late: the end of the test pass of slot n + D - 1, or the arrival of a
+    // later slot's flags while a slot among n to n + Wt has none
+    function automatic longint late_from(int slot);
+        longint from;
+        from = NEVER;
+        if (slot + DEPTH - 1 < 256 && tested[slot + DEPTH - 1]) from = pass_end[slot + DEPTH - 1];
+        for (int k = slot; k <= slot + widen_slots && k < 256; k++) begin
+            if (!flags_stored[k] && !(last_known && k > last_slot)) begin
+                for (int j = k + 1; j < 256; j++) begin
+                    if (flags_stored[j] && flags_time[j] < from) from = flags_time[j];
+                end
+            end
+        end
+        return from;
+    endfunction
+
+    // End the slot in progress, counting it when it is incomplete
+    function automatic void end_slot();
+        if (!in_slot) return;
+        slot_end[current_slot] = cycle;
+        if (!slot_good || slot_samples != (single_spectrum ? 128 : SLOT_CYCLES)) incomplete_slots++;
+        in_slot = 1'b0;
+    endfunction
+
+    // Begin slot n at a boundary, from smp_first or forced
+    function automatic void begin_slot(int n, bit from_first);
+        end_slot();
+        in_slot = 1'b1;
+        current_slot = n;
+        slot_begun[n] = 1'b1;
+        slot_good = from_first;
+        slot_samples = 0;
+        for (int i = 0; i < 128; i++) expected_s1[n][i] = 0;
+    endfunction
+
+    // End the last slot at the boundary after run falls
+    function automatic void end_run();
+        end_slot();
+        last_slot = current_slot;
+        last_known = 1'b1;
+    endfunction
+
     // Drive the ports and check the streams, once a cycle between the edges
     always @(negedge clk) begin
         logic [15:0] data;
@@ -233,16 +299,21 @@ module rfi_band_tb;
         bit hot;
         bit moved;
         bit blank_before;
+        bit valid_first;
+        bit carried;
+        longint due;
         int slot;
         int index;
 
         // Sample for this cycle
         data = sample_value(sample_count);
         first = (sample_count % 128) == 0;
-        smp_valid = rst_n;
+        if (run_active && silence_slot >= 0 && strobes_given > silence_slot) silent = 1'b1;
+        smp_valid = rst_n && !silent;
         smp_first = first;
         smp_data = data;
-        hot = rst_n && (power_of(data) > PULSE_LIMIT);
+        valid_first = smp_valid && first;
+        hot = smp_valid && (power_of(data) > PULSE_LIMIT);
 
         // Run and strobes as the top gives them
         strobe_now = 1'b0;
@@ -256,39 +327,68 @@ module rfi_band_tb;
         if (run_active && cycle == next_strobe) begin
             if (strobes_given == run_slots) begin
                 fall_now = 1'b1;
+                fall_cycle = cycle;
                 run_active = 1'b0;
             end else begin
                 strobe_now = 1'b1;
                 strobes_given++;
-                next_strobe = cycle + SLOT_CYCLES;
+                next_strobe = cycle + slot_cycles;
             end
         end
         run = run_active;
         slot_strobe = strobe_now;
 
-        // Slot boundaries of the model
-        if (strobe_now || fall_now) begin
-            window_open = 1'b1;
-            window_count = 0;
-            window_final = fall_now;
-            window_slot = strobes_given - 1;
-        end
-        if (window_open && first) begin
-            window_open = 1'b0;
-            if (window_final) begin
-                in_slot = 1'b0;
-                last_slot = current_slot;
-                last_known = 1'b1;
-            end else begin
-                in_slot = 1'b1;
-                current_slot = window_slot;
-                for (int i = 0; i < 128; i++) expected_s1[current_slot][i] = 0;
+        // Apply a forced boundary carried from the cycle before. At the fall of run it begins the last
+        // slot, and the final window starts again in this cycle.
+        carried = boundary_carried;
+        if (boundary_carried) begin
+            boundary_carried = 1'b0;
+            begin_slot(carry_slot, 1'b0);
+            if (carry_final) begin
+                window_open = 1'b1;
+                window_count = 0;
+                window_final = 1'b1;
             end
+        end
+
+        // Open a window at a strobe or at the fall of run, or carry a forced boundary that meets it
+        if (strobe_now || fall_now) begin
+            if (boundary_due && !valid_first) begin
+                boundary_due = 1'b0;
+                boundary_carried = 1'b1;
+                carry_final = fall_now;
+                carry_slot = fall_now ? window_slot : strobes_given - 1;
+                window_open = 1'b0;
+            end else begin
+                boundary_due = 1'b0;
+                window_open = 1'b1;
+                window_count = 0;
+                window_final = fall_now;
+                window_slot = strobes_given - 1;
+            end
+        end
+
+        // Take the boundary from smp_first, or force it in the cycle after the window
+        if (boundary_due) begin
+            boundary_due = 1'b0;
+            if (window_final) end_run();
+            else begin_slot(window_slot, 1'b0);
+        end else if (window_open && valid_first && !carried) begin
+            window_open = 1'b0;
+            if (window_final) end_run();
+            else begin_slot(window_slot, 1'b1);
         end else if (window_open) begin
             window_count++;
-            if (window_count == 128) fail("bench: a window closed without smp_first");
+            if (window_count == 128) begin
+                if (!single_spectrum) fail("bench: a window closed without smp_first");
+                window_open = 1'b0;
+                boundary_due = 1'b1;
+            end
         end
-        if (in_slot) expected_s1[current_slot][sample_count % 128] += power_of(data);
+        if (in_slot && smp_valid) begin
+            expected_s1[current_slot][sample_count % 128] += power_of(data);
+            slot_samples++;
+        end
         if (rst_n) sample_count++;
 
         // Pulse blank, four edges after the sample and BLANK_HOLD cycles more
@@ -315,23 +415,26 @@ module rfi_band_tb;
                 pass_start[slot] = cycle;
                 pass_begun[slot] = 1'b1;
             end
+            // At M = 1 the next boundary can come before the tester's pipeline has emptied, and the tail of a
+            // report may then carry the next slot's number, so only the entry order is checked there
+            if (single_spectrum && slot != report_slot) begin
+                relabeled++;
+                slot = report_slot;
+            end
             if (slot != report_slot || index != report_index) begin
                 fail($sformatf("report slot %0d entry %0d, expected slot %0d entry %0d", slot, index, report_slot, report_index));
-            end else if (64'(rpt_power) != expected_s1[slot][index]) begin
+            end else if (!single_spectrum && 64'(rpt_power) != expected_s1[slot][index]) begin
                 fail($sformatf("report slot %0d entry %0d: power %0d, expected %0d", slot, index, rpt_power, expected_s1[slot][index]));
             end
-            if (rpt_flags !== 3'b000) fail($sformatf("report slot %0d entry %0d: flags %b", slot, index, rpt_flags));
+            if (!single_spectrum && rpt_flags !== 3'b000) fail($sformatf("report slot %0d entry %0d: flags %b", slot, index, rpt_flags));
             report_index = (report_index + 1) % 128;
             if (report_index == 0) begin
                 tested[slot] = 1'b1;
+                tested_count = slot + 1;
                 pass_end[slot] = cycle;
                 if (!withheld[slot]) begin
                     fus_queue.push_back(slot);
                     fus_due.push_back(cycle + 30 + (slot * 37) % 150);
-                end
-                if (late_send_slot >= 0 && slot == late_send_slot + DEPTH - 1) begin
-                    fus_queue.push_back(late_send_slot);
-                    fus_due.push_back(cycle + late_send_delay);
                 end
             end
         end
@@ -357,7 +460,10 @@ module rfi_band_tb;
             fus_channel++;
             if (fus_channel == 64) begin
                 fus_sending = 1'b0;
-                if (fus_current < 256) flags_stored[fus_current] = 1'b1;
+                if (fus_current < 256) begin
+                    flags_stored[fus_current] = 1'b1;
+                    flags_time[fus_current] = cycle;
+                end
             end
         end
 
@@ -384,26 +490,42 @@ module rfi_band_tb;
         if (moved) begin
             slot = leave_next;
             index = {rei_chan, rei_pol};
-            if (leave_index == 0) begin
-                form_final(slot);
+            // A short slot in a single-spectrum run shows itself by its second value
+            if (single_spectrum && leave_index == 1 && index == 127) leave_index = 127;
+            if (single_spectrum && leave_index == 0) begin
+                if (slot_begun[slot] && !tested[slot]) fail($sformatf("slot %0d leaves before its test pass", slot));
+                short_slot = 1'b0;
+            end else if (leave_index == 0) begin
+                due = late_from(slot);
                 if (!tested[slot]) fail($sformatf("slot %0d leaves before its test pass", slot));
+
+                // Let the rule decide which slots are late when the run holds a backlog
+                if (late_by_rule) late_expected[slot] = due < cycle;
                 if (late_expected[slot]) begin
-                    if (!tested[slot + DEPTH - 1] || cycle <= pass_end[slot + DEPTH - 1]) begin
-                        fail($sformatf("late slot %0d leaves before the test pass of slot %0d has ended", slot, slot + DEPTH - 1));
+                    if (cycle <= due) fail($sformatf("slot %0d leaves late before it is late", slot));
+                    if (cycle - due > 100 && (slot == 0 || cycle - last_word[slot - 1] > 100)) begin
+                        fail($sformatf("late slot %0d waits %0d cycles after it became late", slot, cycle - due));
                     end
-                    if (cycle - pass_end[slot + DEPTH - 1] > 100 && (slot == 0 || cycle - last_word[slot - 1] > 100)) begin
-                        fail($sformatf("late slot %0d waits %0d cycles after its deadline", slot, cycle - pass_end[slot + DEPTH - 1]));
+                    short_slot = tested_count - slot >= BACKLOG_LIMIT;
+                    late_slots++;
+                    if (short_slot) begin
+                        short_slots++;
+                        $display("%0.0f ns: slot %0d leaves late with its first and last values only, %0d tested slots waiting", $realtime, slot, tested_count - slot);
+                    end else begin
+                        $display("%0.0f ns: slot %0d leaves late, %0d cycles after it became late, %0d tested slots waiting", $realtime, slot, cycle - due, tested_count - slot);
                     end
-                    $display("%0.0f ns: slot %0d leaves late, %0d cycles after the test pass of slot %0d", $realtime, slot, cycle - pass_end[slot + DEPTH - 1], slot + DEPTH - 1);
+                end else begin
+                    short_slot = 1'b0;
                 end
+                form_final(slot);
             end
             if (int'(rei_slot) != slot || index != leave_index) begin
                 fail($sformatf("rei_ slot %0d entry %0d, expected slot %0d entry %0d", rei_slot, index, slot, leave_index));
-            end else begin
+            end else if (!single_spectrum) begin
                 // A word held past the next test pass of its tile position has no defined power
                 if (slot + DEPTH < 256 && pass_begun[slot + DEPTH] && cycle > pass_start[slot + DEPTH]) begin
                     overwritten++;
-                    if (slot != stalled_slot) fail($sformatf("slot %0d still leaving at the next test pass of its tile position", slot));
+                    if (slot != stalled_slot && !late_expected[slot]) fail($sformatf("slot %0d still leaving at the next test pass of its tile position", slot));
                 end else if (64'(rei_power) != expected_s1[slot][index]) begin
                     fail($sformatf("rei_ slot %0d entry %0d: power %0d, expected %0d", slot, index, rei_power, expected_s1[slot][index]));
                 end
@@ -411,7 +533,7 @@ module rfi_band_tb;
                     fail($sformatf("rei_ slot %0d channel %0d pol %0d: flag %b, expected %b", slot, index / 2, index % 2, rei_flag, slot_final[index / 2]));
                 end
             end
-            leave_index++;
+            leave_index = (short_slot && leave_index == 0) ? 127 : leave_index + 1;
             if (leave_index == 128) begin
                 last_word[slot] = cycle;
                 leave_index = 0;
@@ -498,12 +620,21 @@ module rfi_band_tb;
         run_number++;
         for (int s = 0; s < 256; s++) begin
             tested[s] = 1'b0;
+            slot_begun[s] = 1'b0;
             pass_begun[s] = 1'b0;
             flags_stored[s] = 1'b0;
+            flags_time[s] = NEVER;
             withheld[s] = 1'b0;
             late_expected[s] = 1'b0;
         end
-        late_send_slot = -1;
+        late_by_rule = 1'b0;
+        incomplete_slots = 0;
+        relabeled = 0;
+        silent = 1'b0;
+        tested_count = 0;
+        short_slot = 1'b0;
+        short_slots = 0;
+        late_slots = 0;
         stalled_slot = -1;
         last_known = 1'b0;
         leave_next = 0;
@@ -542,54 +673,119 @@ module rfi_band_tb;
         wait_cycles(200);
         if (rei_valid) fail("rei_valid after the last slot has left");
         if (slots_left != run_slots) fail($sformatf("run %0d: %0d slots left, expected %0d", run_number, slots_left, run_slots));
-        expect_register(BAND_REG_INCOMPLETE_SLOTS, 32'd0, "INCOMPLETE_SLOTS");
+        expect_register(BAND_REG_INCOMPLETE_SLOTS, 32'(incomplete_slots), "INCOMPLETE_SLOTS");
         $display("%0.0f ns: run %0d drained, %0d slots", $realtime, run_number, slots_left);
     endtask
 
-    // Late slots: flags withheld, and flags sent after the deadline
+    // Late slots: flags withheld, a stream held until D slots wait, and a backlog of 16 slots
     task automatic test_late();
-        // One run with Wt 0, where only a withheld slot is late
+        // Run with Wt 0: slot 2 is late once the flags of slot 3 arrive without its own
         start_run(13, 0, 0, 1);
         withheld[2] = 1'b1;
         late_expected[2] = 1'b1;
-        withheld[6] = 1'b1;
-        late_expected[6] = 1'b1;
-        withheld[7] = 1'b1;
-        late_expected[7] = 1'b1;
-        late_send_slot = 7;
-        late_send_delay = 100;
-        wait_pass(4, 20);
-        expect_register(BAND_REG_LATE_SLOTS, 32'd0, "LATE_SLOTS before the first deadline");
+        wait_pass(3, 20);
+        expect_register(BAND_REG_LATE_SLOTS, 32'd0, "LATE_SLOTS before the flags of slot 3");
         wait_left(3);
-        expect_register(BAND_REG_LATE_SLOTS, 32'd1, "LATE_SLOTS after one withheld slot");
+        expect_register(BAND_REG_LATE_SLOTS, 32'd1, "LATE_SLOTS after a withheld slot");
 
-        // Hold the stream while slot 6 leaves, so that slot 7 is marked late behind it
-        wait_pass(9, 40);
-        if (leave_next != 6 || leave_index == 0) fail($sformatf("slot 6 has not started to leave at its deadline (slot %0d word %0d)", leave_next, leave_index));
+        // Hold the stream while slot 6 leaves, so that slot 7 is late behind it with its flags stored.
+        // LATE_SLOTS counts a late slot only when it starts to leave.
+        wait (leave_next == 6 && leave_index > 0);
         stalled_slot = 6;
         stall = 1'b1;
-        wait_cycles(20);
-        expect_register(BAND_REG_LATE_SLOTS, 32'd2, "LATE_SLOTS after a second withheld slot");
-        wait_pass(10, 1100);
+        late_expected[7] = 1'b1;
+        wait_pass(10, 20);
+        if (leave_next != 6) fail($sformatf("slot %0d leaving while the stream is held in slot 6", leave_next));
+        expect_register(BAND_REG_LATE_SLOTS, 32'd1, "LATE_SLOTS while late slot 7 waits");
         stall = 1'b0;
         wait_left(8);
-        expect_register(BAND_REG_LATE_SLOTS, 32'd3, "LATE_SLOTS after flags past the deadline");
+        expect_register(BAND_REG_LATE_SLOTS, 32'd2, "LATE_SLOTS after slot 7 started to leave");
         $display("%0.0f ns: %0d words of slot 6 left after its tile position was written again, power not checked", $realtime, overwritten);
         finish_run();
-        expect_register(BAND_REG_LATE_SLOTS, 32'd3, "LATE_SLOTS after the run");
+        expect_register(BAND_REG_LATE_SLOTS, 32'd2, "LATE_SLOTS after the run");
 
-        // Another run with Wt 1, where the slot before a withheld one waits for it too
+        // Run with Wt 1, where the slot before a withheld one is late too
         start_run(8, 0, 1, 1);
         wait_cycles(6);
         expect_register(BAND_REG_LATE_SLOTS, 32'd0, "LATE_SLOTS after run rises");
         withheld[3] = 1'b1;
         late_expected[2] = 1'b1;
         late_expected[3] = 1'b1;
-        wait_pass(5, 20);
-        expect_register(BAND_REG_LATE_SLOTS, 32'd1, "LATE_SLOTS after the deadline of slot 2");
+        wait_pass(4, 20);
+        expect_register(BAND_REG_LATE_SLOTS, 32'd0, "LATE_SLOTS before the flags of slot 4");
         wait_left(4);
-        expect_register(BAND_REG_LATE_SLOTS, 32'd2, "LATE_SLOTS after slot 3");
+        expect_register(BAND_REG_LATE_SLOTS, 32'd2, "LATE_SLOTS after slots 2 and 3");
         finish_run();
+
+        // Hold the stream from slot 0 until 18 tested slots wait. The late slots that start while 16 or
+        // more wait send only their first and last values.
+        start_run(24, 0, 0, 0);
+        late_by_rule = 1'b1;
+        wait (leave_next == 0 && leave_index > 0);
+        stalled_slot = 0;
+        stall = 1'b1;
+        wait_pass(18, 20);
+        stall = 1'b0;
+        finish_run();
+        $display("%0.0f ns: %0d late slots, %0d of them with first and last values only", $realtime, late_slots, short_slots);
+        if (short_slots == 0) fail("no late slot started with 16 tested slots waiting");
+        expect_register(BAND_REG_LATE_SLOTS, 32'(late_slots), "LATE_SLOTS after a backlog");
+        single_spectrum_stop();
+    endtask
+
+    // Run at M = 1 with the stream silent from slot 3, so that the windows of slots 3, 5, 7 and so on run
+    // full and force their boundaries in the cycle of the next strobe. Run falls where the window of slot
+    // 13 ends, so the carried boundary begins the last slot and the final window starts again. Every slot
+    // that the model begins must have its test pass, starting the same number of cycles after its
+    // boundary as a slot begun by smp_first, and every slot number must leave.
+    task automatic single_spectrum_stop();
+        logic [31:0] answer;
+        int passes = 0;
+        int numbers_without_slot = 0;
+        longint delay;
+        longint first_delay = -1;
+        write_register(BAND_REG_M, 32'd1);
+        single_spectrum = 1'b1;
+        slot_cycles = 128;
+        silence_slot = 3;
+        start_run(14, 40, 0, 0);
+        finish_run();
+
+        // Compare the test passes with the slots of the model
+        for (int n = 0; n <= last_slot; n++) begin
+            if (!slot_begun[n]) numbers_without_slot++;
+            if (pass_begun[n] && !slot_begun[n]) begin
+                fail($sformatf("single spectrum: slot %0d has a test pass, but the model begins no slot for that number", n));
+            end else if (!pass_begun[n] && slot_begun[n]) begin
+                fail($sformatf("single spectrum: slot %0d has no test pass, but the model begins it", n));
+            end else if (slot_begun[n]) begin
+                passes++;
+                delay = pass_start[n] - slot_end[n];
+                if (first_delay < 0) first_delay = delay;
+                if (delay != first_delay) fail($sformatf("single spectrum: test pass of slot %0d starts %0d cycles after its boundary, the first one %0d", n, delay, first_delay));
+            end
+        end
+        $display("%0.0f ns: single spectrum: %0d test passes, %0d numbers without a slot, last slot %0d ended %0d cycles after run fell, passes %0d cycles after the boundaries",
+                 $realtime, passes, numbers_without_slot, last_slot, slot_end[last_slot] - fall_cycle, first_delay);
+        $display("%0.0f ns: single spectrum: %0d report entries carried the next slot's number", $realtime, relabeled);
+        if (last_slot != 13) fail($sformatf("single spectrum: last slot %0d, expected 13", last_slot));
+        if (slot_end[last_slot] - fall_cycle > 129) fail($sformatf("single spectrum: last slot ended %0d cycles after run fell", slot_end[last_slot] - fall_cycle));
+
+        // LATE_SLOTS counts at least every number without a slot
+        access(1'b0, BAND_REG_LATE_SLOTS, 32'h0, answer);
+        $display("%0.0f ns: single spectrum: LATE_SLOTS %0d, INCOMPLETE_SLOTS %0d expected", $realtime, answer, incomplete_slots);
+        if (int'(answer) < numbers_without_slot || int'(answer) > last_slot + 1) begin
+            fail($sformatf("single spectrum: LATE_SLOTS %0d, expected %0d to %0d", answer, numbers_without_slot, last_slot + 1));
+        end
+
+        // Run at M = 16 again, with every check
+        single_spectrum = 1'b0;
+        slot_cycles = SLOT_CYCLES;
+        silence_slot = -1;
+        write_register(BAND_REG_M, 32'd16);
+        start_run(2, 0, 0, 0);
+        finish_run();
+        expect_register(BAND_REG_LATE_SLOTS, 32'd0, "LATE_SLOTS after the single-spectrum run");
     endtask
 
     // Two runs: the flag map is cleared between them
@@ -708,7 +904,13 @@ module rfi_band_tb;
         smp_first = 1'b0;
         smp_data = 16'd0;
         ready_state = 16'hACE1;
-        late_send_slot = -1;
+        slot_cycles = SLOT_CYCLES;
+        single_spectrum = 1'b0;
+        silence_slot = -1;
+        silent = 1'b0;
+        boundary_due = 1'b0;
+        boundary_carried = 1'b0;
+        in_slot = 1'b0;
         $display("test %s, clk period %0.3f ns, tile depth %0d", test, period_ns, DEPTH);
 
         // Release the power-up reset briefly so that the synchronizer clocks high, then reset again.

@@ -16,11 +16,16 @@ module sample_source (
     longint late_start [4];
     longint silence_from [4];
     longint silence_to [4];
+    longint short_spectra_from [4];
+    longint short_spectra_to [4];
     int short_band;
     longint short_at;
     int long_band;
     longint long_at;
     int wideband [4];
+    longint lone_first [4];
+    longint gap_at [4][$];
+    longint gap_length [4][$];
 
     initial begin
         active = 0;
@@ -38,7 +43,12 @@ module sample_source (
             late_start[b] = 0;
             silence_from[b] = -1;
             silence_to[b] = -1;
+            short_spectra_from[b] = -1;
+            short_spectra_to[b] = -1;
             wideband[b] = 0;
+            lone_first[b] = -1;
+            gap_at[b].delete();
+            gap_length[b].delete();
         end
         short_band = -1;
         short_at = -1;
@@ -62,11 +72,24 @@ module sample_source (
 
     // Position in the spectrum of band b at grid index g, or -1 for no sample. A long spectrum starts at
     // long_at, a multiple of 128, and carries positions 128 to 131 after channel 63 H, which delays the
-    // band's later spectra by four cycles.
+    // band's later spectra by four cycles. Between short_spectra_from and short_spectra_to the spectra
+    // hold 127 and 126 samples in turn. A gap of idle cycles delays every later spectrum of its band, and
+    // lone_first sends one valid channel 0 V even inside a silence.
     function automatic int position(int b, longint g);
         longint d;
+        if (g == lone_first[b]) return 0;
         if (g < late_start[b]) return -1;
         if (g >= silence_from[b] && g < silence_to[b]) return -1;
+        d = 0;
+        for (int n = 0; n < gap_at[b].size(); n++) begin
+            if (g >= gap_at[b][n] && g < gap_at[b][n] + gap_length[b][n]) return -1;
+            if (g >= gap_at[b][n]) d += gap_length[b][n];
+        end
+        g -= d;
+        if (g >= short_spectra_from[b] && g < short_spectra_to[b]) begin
+            d = (g - short_spectra_from[b]) % 253;
+            return int'((d < 127) ? d : d - 127);
+        end
         if (b == short_band) begin
             d = g - short_at;
             if (d >= 100 && d < 256) begin
