@@ -123,7 +123,7 @@ include scripts/checks.mk
 include scripts/size.mk
 include flow/handoff.mk
 
-# Release 1.1: the functional ECO on the released databases
+# Functional ECO stages on a release's routed databases, for the next change after a release
 include flow/eco_rfi_band.mk
 include flow/eco_moraine.mk
 
@@ -191,8 +191,7 @@ clean:
 
 FORCE:
 
-# Rebuild both levels to GDS, run the whole sign-off of each and the project's own checks, then the same
-# for the ECO built on those databases
+# Rebuild both levels to GDS, then run the whole sign-off of each and the project's own checks
 # The partition runs first, because the top's levels check reads its verdict.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv after a change that moves the main figures.
@@ -201,15 +200,13 @@ signoff: backend-rfi_band backend-moraine
 	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rfi_band
 	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/moraine
 	$(MAKE) checks PARTITION_SIGNOFF=$(SIGNOFF_OUT)/rfi_band TOP_SIGNOFF=$(SIGNOFF_OUT)/moraine
-	$(MAKE) signoff-eco
 
 .PHONY: signoff
 
-# Hold both levels of each release to the release bars, each in its own folder
+# Hold both levels to the release bars, each in its own folder
 release-checks:
 	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band-release
 	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine-release
-	$(MAKE) release-checks-eco
 
 # Run the kit's extra DRC rules once on the top's GDS
 # The top's configuration leaves them out, as a release does above 10,000 cells; this copy differs only in [decks].

@@ -1,4 +1,7 @@
-# Release 1.1 top ECO: the released top on the ECO'd partition
+# Top ECO: the released top on the ECO'd partition
+# These stages start from a release's routed databases and apply the patches in eco/. Release 1.1's patch was
+# rolled into the sources for release 2.0, so eco/ holds none; a configuration for the ECO'd levels is
+# written with the next change.
 
 ECO ?= $(BUILD)/eco
 ECO_TOP := $(ECO)/moraine
@@ -22,7 +25,7 @@ ECO_TOP_REPAIR ?= on-miss
 
 .PHONY: eco-designs eco-start eco-synth-moraine eco-views-rfi_band eco-timing-moraine eco-layout-moraine eco-gds-moraine eco-moraine
 .PHONY: eco-timing-release-moraine eco-changes-moraine eco-patch-moraine
-.PHONY: eco-views-moraine eco signoff-eco checks-eco release-checks-eco handoff-eco
+.PHONY: eco-views-moraine eco
 
 # Run a layout session of the top on the ECO'd partition's views
 # Words: build folder, script, log.
@@ -258,85 +261,3 @@ $(ECO_TOP_VIEWS) $(ECO_TOP)/views/moraine.spef &: $(ECO_TOP)/stamps/views
 eco-views-moraine: $(ECO_TOP_VIEWS)
 
 eco: eco-rfi_band eco-moraine eco-designs eco-start eco-synth-moraine
-
-# Sign off both ECO'd levels, the partition first, then run the project's checks on them
-# The top's levels check reads the partition's run from the folder that partition_run names.
-ECO_SIGNOFF_RFI_BAND ?= $(SIGNOFF_OUT)/rfi_band_eco
-ECO_SIGNOFF_MORAINE ?= $(SIGNOFF_OUT)/moraine_eco
-ECO_PARTITION_CHAIN_LOG ?= $(ECO_PARTITION)/eco_scan_stitch.log
-ECO_TOP_CHAIN_LOG ?= $(ECO_TOP_PATCHED)/eco_scan_stitch.log
-ECO_TOP_DEFINES = -D partition_run=$(ECO_SIGNOFF_RFI_BAND)
-
-signoff-eco: eco
-	$(SIGNOFF) run signoff/rfi_band_eco.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RFI_BAND)
-	$(SIGNOFF) run signoff/moraine_eco.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_MORAINE)
-	$(MAKE) checks-eco
-
-# Trace the ECO'd partition's chains, which gained the new registers
-$(ECO_PARTITION)/eco_scan_stitch.log: $(ECO_PARTITION)/final.odb flow/rfi_band/eco_chains.tcl
-	LEVEL=rfi_band BUILD_DIR=$(ECO_PARTITION) ECO_DB=$(ECO_PARTITION)/final.odb CHAIN_LOG=$@ \
-	    $(LAYOUT) flow/rfi_band/eco_chains.tcl > $(ECO_PARTITION)/eco_chains.log 2>&1 \
-	    || { tail -20 $(ECO_PARTITION)/eco_chains.log; exit 1; }
-
-checks-eco: $(ECO_PARTITION_CHAIN_LOG)
-	$(MAKE) checks CHECKS=$(ECO)/checks PARTITION_FINAL=$(ECO_PARTITION)/final.v TOP_FINAL=$(ECO_TOP)/final.v \
-	    PARTITION_DEF=$(ECO_PARTITION)/final.def TOP_DEF=$(ECO_TOP)/final.def \
-	    PARTITION_SIGNOFF=$(ECO_SIGNOFF_RFI_BAND) TOP_SIGNOFF=$(ECO_SIGNOFF_MORAINE) \
-	    PARTITION_ABSTRACT=$(ECO_PARTITION)/rfi_band.lef \
-	    PARTITION_CHAIN_LOG=$(ECO_PARTITION_CHAIN_LOG) TOP_CHAIN_LOG=$(ECO_TOP_CHAIN_LOG)
-
-# Hold both ECO'd levels to the release bars, each in its own folder
-release-checks-eco:
-	$(SIGNOFF) run signoff/rfi_band_eco.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band_eco-release
-	$(SIGNOFF) run signoff/moraine_eco.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine_eco-release
-
-# Stop runs at M = 1 while the streams are silent or short, on the patched RTL
-# Release 1.0 hangs in these cases (design review R23 to R26). Sign-off's bench runs them as well, with
-# the overload run.
-STOP_CHECK := $(ECO)/checks/silent_stop
-STOP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-check-eco-silent-stop: $(ECO)/src/patches.txt
-	@mkdir -p $(STOP_CHECK)
-	{ echo $(ECO)/src/model/moraine_model_pkg.sv; echo $(ECO)/src/tb/sram_fault_pkg.sv; \
-	  ls $(ECO)/src/tb/models/*.sv | LC_ALL=C sort; \
-	  for file in $(ECO_RTL_moraine); do echo $$file; done; \
-	  for file in moraine_tb_pkg ring_if tap_if ring_driver_pkg tap_driver_pkg sample_source result_sink moraine_tb; do \
-	      echo $(ECO)/src/tb/$$file.sv; done; \
-	  echo "-v $(STOP_CELLS)/sg13g2_udp.v"; echo "-v $(STOP_CELLS)/sg13g2_stdcell.v"; } > $(STOP_CHECK)/files.f
-	@echo "silent stop: $(STOP_CHECK)/sim.log"
-	$(SIMULATOR) $(STOP_CHECK)/files.f moraine_tb 1 1 +test=silent_stop > $(STOP_CHECK)/sim.log 2>&1 || true
-	@grep -E "BUSY|BENCH" $(STOP_CHECK)/sim.log | head -12
-	@grep -q "BENCH PASS" $(STOP_CHECK)/sim.log || { echo "silent stop: FAIL, BUSY did not fall within its bound (design review R23 to R26)"; exit 1; }
-	@echo "silent stop: PASS"
-.PHONY: check-eco-silent-stop
-
-# Run the kit's extra DRC rules once on the ECO'd top's GDS
-# As for release 1.0, the copy of the configuration differs only in [decks].
-drc-extra-moraine-eco:
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/moraine_eco.toml > $(BUILD)/moraine_eco-extra-drc.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/moraine_eco-extra-drc.toml
-	$(SIGNOFF) run $(BUILD)/moraine_eco-extra-drc.toml -D build=$(BUILD) $(ECO_TOP_DEFINES) -j $(THREADS) --only drc \
-	    --out $(SIGNOFF_OUT)/moraine_eco-extra-drc
-.PHONY: drc-extra-moraine-eco
-
-# Collect the hand-off of the ECO'd layouts in a folder of its own
-# The ECO folder is laid out as a build folder: each level's final files, the partition's views beside them
-# and the top's views under views/.
-handoff-eco: $(ECO_PARTITION_VIEWS) $(ECO_TOP_VIEWS)
-	$(MAKE) handoff HANDOFF_BUILD=$(ECO) HANDOFF=$(ECO)/handoff \
-	    HANDOFF_SIGNOFF_RFI_BAND=$(ECO_SIGNOFF_RFI_BAND) HANDOFF_SIGNOFF_MORAINE=$(ECO_SIGNOFF_MORAINE) \
-	    HANDOFF_CONFIG_RFI_BAND=signoff/rfi_band_eco.toml HANDOFF_CONFIG_MORAINE=signoff/moraine_eco.toml
-
-# Draw the ECO'd routed layouts
-runs/rfi_band_eco_routed.png: $(ECO_PARTITION)/final.def flow/picture.tcl
-	LEVEL=rfi_band DEF=$(ECO_PARTITION)/final.def IMAGE=$@ \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
-	    > $(ECO_PARTITION)/picture_routed.log 2>&1 || { tail -20 $(ECO_PARTITION)/picture_routed.log; exit 1; }
-
-runs/moraine_eco_routed.png: $(ECO_TOP)/final.def flow/picture.tcl
-	LEVEL=moraine DEF=$(ECO_TOP)/final.def IMAGE=$@ PARTITION_LEF=$(abspath $(ECO_PARTITION)/rfi_band.lef) \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
-	    > $(ECO_TOP)/picture_routed.log 2>&1 || { tail -20 $(ECO_TOP)/picture_routed.log; exit 1; }
-
-pictures-eco: runs/rfi_band_eco_routed.png runs/moraine_eco_routed.png
-.PHONY: pictures-eco

@@ -1,4 +1,4 @@
-# Release 1.1 partition ECO
+# Partition ECO: the released partition with the patches in eco/ applied
 
 ECO ?= $(BUILD)/eco
 ECO_BAND := $(ECO)/rfi_band

@@ -39,12 +39,6 @@ for level in rfi_band moraine; do
     step "signoff-$level" signoff_run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-$level
 done
 
-# Run the release 1.1 benches on the patched copies of the sources
-step "eco-sources" make eco-designs
-for level in rfi_band moraine; do
-    step "signoff-${level}_eco" signoff_run signoff/${level}_eco.toml --only lock,design,bench --out build/ci/signoff-${level}_eco
-done
-
 # Show the ring pass-through check failing on a node that takes a passing packet
 step "selftest-ring-pass" sh scripts/selftest_ring_pass.sh
 
