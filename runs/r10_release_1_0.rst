@@ -67,7 +67,7 @@ func and bist setup reads 40 ps lower in the timer than in sign-off at the slow 
 ``pblank[3]``, whose output budget counts from a register's clock pin that a plain timer takes at its early
 arrival under OCV; the read-back notes this and fails only on a negative slack or a reading better than
 sign-off's. The first run of the read-back, which failed on any difference over 5 ps, failed these four
-sessions (36 of 40).
+timer sessions (36 of 40).
 
 Release bars
 ------------
@@ -103,5 +103,5 @@ back through the partitions' and macros' placements, every one lies in a tile SR
 (``RM_IHPSG13_1P_512x32_c2_bm_bist``): 512 in each of the eight ``u_drain.u_tile_h`` and ``u_drain.u_tile_v``
 instances, against 513 such shapes in the kit's GDS of that macro. No marker lies in the project's own
 cells or wiring. The deck of the extra rules themselves (``sg13g2_maximal.drc``, one KLayout process) had run for 2 h 31 min
-and held 19.8 GB when the session ended, without a result, so its verdict is not known. A later run should
+and held 19.8 GB when it was stopped, without a result, so its verdict is not known. A later run should
 give it the machine alone, since the candidate's attempt ran out of memory beside other runs.

@@ -92,5 +92,5 @@ the main bench alone catches 83.3% of the mutant draw (25 of 30) against 85%. Tw
 make rule stopped there, and the top's release-bar run was started by hand afterwards (``signoff run
 signoff/moraine_eco.toml -D partition_run=build/signoff/rfi_band_eco --release``): ``SIGNOFF FAIL``, 30 checks
 pass, goals fail on rerouted nets and levels on the partition's verdict (``runs/signoff/moraine_eco_release.txt``). ``make handoff-eco`` was not run. The kit's extra DRC rules were not run on the top of release 1.1: that run needs the machine to
-itself for up to four hours, and this session's runs shared it. Two new mutants in ``passed_ahead`` of the
+itself for up to four hours, and the runs of this record shared it. Two new mutants in ``passed_ahead`` of the
 flagger survive the main bench.

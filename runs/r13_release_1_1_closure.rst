@@ -14,7 +14,7 @@ none of its stages, and its r12 sign-off (``SIGNOFF PASS`` at both levels) stand
 Extra DRC rules on the top
 --------------------------
 
-The first step of the session, with no other run on the machine, was the kit's extra rules on the release 1.1
+The first step of this run, with no other run on the machine, was the kit's extra rules on the release 1.1
 top of run r12 (commands of ``make drc-extra-moraine-eco``, 15 threads). Sign-off splits them into six
 decks beside the front-end, back-end and well decks, and every deck came back clean:
 
