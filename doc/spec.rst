@@ -643,8 +643,8 @@ registers, BIST, the test port, the ring and the links hold the other 2,937 cell
 RTL freeze
 ----------
 
-The RTL is frozen at commit 762d488. Later RTL changes need a reason from a sign-off report, a review or a
-failing test. The figures of the frozen RTL, from the whole sign-off of the clean build, are:
+Release 1.0 is built from the RTL frozen at commit 762d488, which is also the RTL of its release commit
+55a8c4a. The figures of that freeze, from the whole sign-off of the clean build, are:
 
 .. list-table::
    :header-rows: 1
@@ -667,3 +667,17 @@ failing test. The figures of the frozen RTL, from the whole sign-off of the clea
 
 The four partitions and the top hold 103,911 cells in all. The top's die follows from two partitions side by
 side with a 40 um channel and 20 um margins, and from the spine between the two rows.
+
+The RTL of release 2.0 is frozen at commit 2e2e553. The freeze moved because release 1.0's RTL does not stop
+every run below the specified range. On it, ``test=overload`` and ``test=silent_stop`` fail with ``BUSY``
+still set more than 108,000 cycles after the write that clears ``RUN`` (runs r11 and r13). Commit 2e2e553
+takes the stop fixes of release 1.1 into the RTL (rows R17 and R23 to R29 of the Moraine-RFI design review,
+with R18 to R21, which came up in the fix of R17). Its RTL equals release 1.0's with the patch of release 1.1
+at commit 6062888 applied, which is the RTL of the ECO in run r14. Later RTL changes again need a reason from
+a sign-off report, a review or a failing test.
+
+Release 2.0 keeps release 1.0's die, core and pin positions at both levels, so the outlines in the table above
+still hold. The die areas that sign-off allows were set from them, 1,372,300 um² for the partition and
+7,420,000 um² for the top. The floorplans of release 2.0 take this outline as given instead of deriving it
+from the cell area at 52%, so the starting utilization follows from the cell count. Run r15 gives it with and
+without spare cells.
