@@ -139,12 +139,14 @@ named by their plusargs.
      - With short slots decided in each band on its own, bands drift four or more records apart. At M = 2,
        L = 1, four bands, Wt = 2 and ``RUN`` cleared in slot 60, the two-bit record tags alias, two records
        wait for bands that have already sent those slots, both result halves stay taken and ``BUSY`` never
-       falls (also at M = 1 with bands 0 and 2).
+       falls (also at M = 1 with bands 0 and 2). No committed run repeats this case.
      - hang
      - The top holds a band whose next value would open a record while it has completed three records more
        than another enabled band.
-     - ``test=overload`` (stress run at M = 2); a sweep of 2,304 overload cases in a register-port harness
-       outside the repository (M 1 to 8, one to four bands, L 1 to 3, Wt 0 and 2, four stop points): no hang
+     - ``test=overload``, whose stress run at M = 2 (four bands, L = 1, Wt = 0) must drop ``BUSY`` within the
+       bound, in the bench and gate simulation of run r14; it does not check that a band is held. A scratch
+       sweep of 2,304 overload cases in a register-port harness (M 1 to 8, one to four bands, L 1 to 3, Wt 0
+       and 2, four stop points) gave no hang, and no committed run repeats it.
    * - R21
      - At M = 1 a stream pause restarts a slot window before it closes, so a slot number passes without a test
        pass. The drain numbers its slots on its own, starts a slot that was never tested, its count wraps and
@@ -152,7 +154,10 @@ named by their plusargs.
      - hang
      - The backlog counts the step of the tested slot numbers, so the skipped number leaves late, and no slot
        starts while none waits.
-     - the register-port sweep above with 200-cycle pauses at M = 1 (432 cases): no hang. No bench run yet.
+     - ``test=silent_stop``, whose silent streams at M = 1 leave numbers that begin no slot. Every number must
+       give a record, sent or dropped, and ``BUSY`` must fall within the bound (run r14, bench and gate
+       simulation). A scratch sweep of 432 cases of the register-port harness with 200-cycle pauses at M = 1
+       gave no hang, and no committed run repeats it.
    * - R22
      - The first text of the late-slot section gave ``BUSY``'s bound for any M, which M = 0 (slots of 2,048
        spectra) breaks, derived the backlog as 17 slots where 24 wait at M = 1, and said that a record of late
@@ -165,55 +170,62 @@ named by their plusargs.
      - At M = 1 the strobes come every 128 cycles, so a window without ``smp_first`` forces its boundary in the
        cycle of the next strobe, which suppressed it and started the window again. On a silent stream no slot
        closed and the open slot kept its old number, so the bands' last slot never carried the top's last slot
-       number and ``BUSY`` stayed set (still set 108,201 cycles after ``RUN`` was cleared, against the bound of
-       26,752). Release 1.0 does the same.
+       number and ``BUSY`` stayed set (``test=silent_stop`` in run r13, still set 108,201 cycles after ``RUN``
+       was cleared, against the bound of 26,752). Release 1.0 does the same (run r13).
      - hang, outside the range
      - Closed in release 1.1. A forced boundary that meets a window start is carried to the next cycle, where
        it ends the open slot, begins the new strobe's slot and closes that strobe's window. On a silent stream
        every second number begins no slot and leaves late. If ``run`` fell in that cycle, the carried boundary
        begins the last slot and the final window starts again, so the last slot ends within 129 cycles.
-     - ``test=silent_stop`` cases silent and carried (``make check-eco-silent-stop``; still set 111,307
-       cycles after the write on the first release 1.1 patch)
+     - ``test=silent_stop`` cases silent_stop and carried_stop, in both bench lists. In run r14 they left
+       ``BUSY`` set 111,307 and 111,308 cycles after the write on the first release 1.1 patch, and on the
+       patched RTL it fell after 12,847 and 13,676 cycles, against 27,776 (bench and gate simulation).
    * - R24
-     - Where slot numbers are skipped at M = 1 (streams silent for many strobes), more than 24 slots wait at a
-       stop, and ``BUSY`` fell 77,362 cycles after ``RUN`` was cleared, over the bound of M · 128 + 26,624
-       that the section on late slots stated. The long skip came from R23, where one slot stays open for the
-       whole silence.
+     - Where slot numbers are skipped at M = 1 (streams silent for many strobes), more than 24 slots waited at
+       a stop in a scratch run, and ``BUSY`` fell 77,362 cycles after ``RUN`` was cleared, over the bound of
+       M · 128 + 26,624 that the section on late slots stated. No committed run repeats it. The long skip came
+       from R23, where one slot stays open for the whole silence.
      - text
-     - Closed in release 1.1. The fix of R23 removes the long skip. Up to 25 slots can still wait at M = 1
-       when a silent stream resumes, one more than the text allowed, so the section now derives at most
-       17 + ⌈1,024 / (M · 128)⌉ waiting slots and states the bound M · 128 + 27,648.
-     - ``test=silent_stop`` case long silence (110 strobes silent, 52,833 cycles on the first release 1.1
-       patch)
+     - Closed in release 1.1. The fix of R23 removes the long skip. By the derivation, up to 25 slots can still
+       wait at M = 1 when a silent stream resumes, one more than the text allowed, so the section now derives
+       at most 17 + ⌈1,024 / (M · 128)⌉ waiting slots and states the bound M · 128 + 27,648.
+     - ``test=silent_stop`` case long_silence (110 strobes silent). In run r14 ``BUSY`` fell 52,833 cycles after
+       the write on the first release 1.1 patch and 18,930 on the patched RTL, against 27,776. The bench does
+       not count waiting slots (see R28).
    * - R25
      - The compare behind ``passed_ahead`` takes a valid, arrived flag-map row whose slot lies 128 or more
        numbers behind the leaving slot as a later slot, so after a skip of about 126 numbers a stale row can
        make a slot late that the section on late slots lets wait. Mutants 17 and 24 of the first release 1.1
-       draw change only this case.
+       draw change only this case, worked through by hand in run r13.
      - wrong behaviour outside the range
      - Closed in release 1.1. A row counts as a later slot only up to D − 1 numbers after the leaving slot. A
        row further on means that D tested slots wait already, so the slot is late without the compare.
-     - reading, and a scratch monitor over the bench list and 520 scratch stops in which the old and new
-       compares never differed while fewer than D slots waited; no bench run reaches a stale row
+     - Reading. A scratch monitor over the bench list and 520 scratch stops saw the old and new compares never
+       differ while fewer than D slots waited, and no committed run repeats it. No bench run reaches a stale
+       row. Survivors 17 and 24 are gone from the mutant draw of run r14.
    * - R26
      - At M = 1 a stream whose ``smp_first`` comes every 126 or 127 cycles starts a band's next test pass
        before the previous one ends. That pass never reports its end, and the drain counted a slot only there,
-       so the tested numbers jumped by dozens and ``BUSY`` fell up to 37,206 cycles after ``RUN`` was cleared,
-       over the bound of 26,752.
+       so the tested numbers jumped by dozens. In scratch runs ``BUSY`` fell up to 37,206 cycles after ``RUN``
+       was cleared, over the bound of 26,752, and no committed run repeats them.
      - wrong behaviour outside the range
      - Closed in release 1.1. The drain counts every earlier number when a test pass begins, and the pass's
        own slot when it ends, so a slot whose pass was cut counts as the next one begins.
-     - ``test=silent_stop`` case short spectra (34,040 cycles on the first release 1.1 patch)
+     - ``test=silent_stop`` case short_spectra (spectra of 127 and 126 samples). In run r14 ``BUSY`` fell
+       34,040 cycles after the write on the first release 1.1 patch and 18,930 on the patched RTL, against
+       27,776.
    * - R27
      - At M = 1, a ``smp_first`` that reaches a partition in the cycle in which its ``run`` falls, while the
        last strobe's window is at its forced boundary, was taken as the final boundary. The run then ended on
        the slot before the last, the last number had no test pass and was never counted, and ``BUSY`` stayed
-       set (still set 111,307 cycles after the write with one 128-sample spectrum every 256 cycles). Both
-       releases do the same.
+       set. A scratch run with one 128-sample spectrum every 256 cycles left it set 111,307 cycles after the
+       write. Both releases do the same, which no committed run shows.
      - hang, outside the range
      - Closed in release 1.1. A ``smp_first`` in that cycle is no boundary, its sample belongs to the ending
        slot, and the carried boundary of R23 begins the last slot.
-     - ``test=silent_stop`` case fall_first (still set 111,303 cycles after the write before the fix)
+     - ``test=silent_stop`` case fall_first, at the bench's default seeds only. In run r14 ``BUSY`` was still
+       set 111,303 cycles after the write on the fix before R27, and fell after 18,100 cycles on the patched
+       RTL, against 27,776.
    * - R28
      - The derivation of the bound counted the fall of ``run`` from the write without its two register stages,
        counted a number within three strobes of its own where a silent stream at M = 1 adds the tester's
@@ -222,7 +234,9 @@ named by their plusargs.
      - text
      - The section gives the bound once, as a sum of upper estimates (M · 128 + 27,551 against the stated
        M · 128 + 27,648), and the bench uses the specification's figure.
-     - reading; 25 waiting slots were reached and not passed in 75 of 240 random-stream runs at M = 1
+     - Reading. ``test=overload`` and ``test=silent_stop`` hold every stop to M · 128 + 27,648 (run r14). In
+       scratch runs with random streams at M = 1, 25 waiting slots were reached and not passed in 75 of 240
+       runs, and no committed run repeats them.
    * - R29
      - At M = 1, where boundaries come exactly 128 cycles apart, the last entries of a test pass carry the next
        slot's number, as in release 1.0, and the drain counts that number when the pass ends. The section on
@@ -237,20 +251,21 @@ named by their plusargs.
 
 R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
 requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
-R22 are its findings on that first version, each fixed in the patch as released. Cases worked through that held: in-range behaviour unchanged (39 in-range runs of the
-harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the release and patched RTL); BIST
+R22 are its findings on that first version, each fixed in the patch as released. Cases worked through that
+held: in-range behaviour unchanged (39 in-range runs of the harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the release and patched RTL); BIST
 requested during an overload is refused while ``BUSY``; a core reset clears the backlog, the drain and the
 top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced starts in every harness run; M = 8
 and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
 ``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R26 were found after release 1.1's first ECO,
 while a bench run was sought that reaches the two surviving mutants of ``passed_ahead``. Their fix was read
 in the same way, and R27 and R28 are that reading's findings, fixed before the ECO was run again. R29 came
-up while a bench check was sought for a surviving mutant of the new count. Cases run in
-that reading that held: 104 in-range scenarios at M = 16, 17, 31 and 1,024 (silent streams, irregular
+up while a bench check was sought for a surviving mutant of the new count. Cases run in scratch simulations
+of that reading that held: 104 in-range scenarios at M = 16, 17, 31 and 1,024 (silent streams, irregular
 spectra, valid gaps, one and three bands, L of 3 and 255, a run across the 8-bit wrap, two runs back to back)
 give the same ``rpt_``, ``fus_``, ``rei_`` and east-stream transfers, ``BUSY`` edges and counters as release
 1.0; ``RUN`` cleared in each write cycle around a slot end at M = 1; a ring reset during an M = 1 run; BIST
 requested during the drain is refused and ``BUSY`` still falls; M = 0 and M = 1,025; 390 random-stream runs at
 M = 1 to 3 (at most 19,943 cycles against 27,776); ``LATE_SLOTS`` and ``INCOMPLETE_SLOTS`` saturating at
-65,535 in a run of 66,001 slots at M = 1. Not run: a core reset during a run, and the cases of R27 at other
-seeds of the bench's ring timing.
+65,535 in a run of 66,001 slots at M = 1. The harness, the scratch monitors and the scratch runs in this
+section are not kept in the repository. Where a committed bench run covers a case, the table names it. Not run: a core reset during a
+run, and the cases of R27 at other seeds of the bench's ring timing.
