@@ -252,20 +252,21 @@ named by their plusargs.
 R18 and R19 came up while the patch of release 1.1 was written. The patch was then read against the
 requirements and the specification by a pass that hunted faults at limits, errors and mode changes, and R20 to
 R22 are its findings on that first version, each fixed in the patch as released. Cases worked through that
-held: in-range behaviour unchanged (39 in-range runs of the harness give the same east stream, ``rei_`` words and ``BUSY`` cycle with the release and patched RTL); BIST
-requested during an overload is refused while ``BUSY``; a core reset clears the backlog, the drain and the
-top; a ring reset does not touch the core; ``LATE_SLOTS`` equals the forced starts in every harness run; M = 8
-and 15 make no slot late. Examined by reasoning only: ``RUN`` cleared exactly during a short slot,
-``INCOMPLETE_SLOTS`` together with late slots, and Wf. R23 to R26 were found after release 1.1's first ECO,
-while a bench run was sought that reaches the two surviving mutants of ``passed_ahead``. Their fix was read
-in the same way, and R27 and R28 are that reading's findings, fixed before the ECO was run again. R29 came
-up while a bench check was sought for a surviving mutant of the new count. Cases run in scratch simulations
-of that reading that held: 104 in-range scenarios at M = 16, 17, 31 and 1,024 (silent streams, irregular
-spectra, valid gaps, one and three bands, L of 3 and 255, a run across the 8-bit wrap, two runs back to back)
-give the same ``rpt_``, ``fus_``, ``rei_`` and east-stream transfers, ``BUSY`` edges and counters as release
-1.0; ``RUN`` cleared in each write cycle around a slot end at M = 1; a ring reset during an M = 1 run; BIST
-requested during the drain is refused and ``BUSY`` still falls; M = 0 and M = 1,025; 390 random-stream runs at
-M = 1 to 3 (at most 19,943 cycles against 27,776); ``LATE_SLOTS`` and ``INCOMPLETE_SLOTS`` saturating at
-65,535 in a run of 66,001 slots at M = 1. The harness, the scratch monitors and the scratch runs in this
-section are not kept in the repository. Where a committed bench run covers a case, the table names it. Not run: a core reset during a
-run, and the cases of R27 at other seeds of the bench's ring timing.
+held: in-range behaviour unchanged (39 in-range runs of the harness give the same east stream, ``rei_`` words
+and ``BUSY`` cycle with the release and patched RTL); BIST requested during an overload is refused while
+``BUSY``; a core reset clears the backlog, the drain and the top; a ring reset does not touch the core;
+``LATE_SLOTS`` equals the forced starts in every harness run; M = 8 and 15 make no slot late. Examined by
+reasoning only: ``RUN`` cleared exactly during a short slot, ``INCOMPLETE_SLOTS`` together with late slots,
+and Wf. R23 to R26 were found after release 1.1's first ECO, while a bench run was sought that reaches the two
+surviving mutants of ``passed_ahead``. Their fix was read in the same way, and R27 and R28 are that reading's
+findings, fixed before the ECO was run again. R29 came up while a bench check was sought for a surviving
+mutant of the new count. Cases run in scratch simulations of that reading that held: 104 in-range scenarios at
+M = 16, 17, 31 and 1,024 (silent streams, irregular spectra, valid gaps, one and three bands, L of 3 and 255,
+a run across the 8-bit wrap, two runs back to back) give the same ``rpt_``, ``fus_``, ``rei_`` and east-stream
+transfers, ``BUSY`` edges and counters as release 1.0; ``RUN`` cleared in each write cycle around a slot end
+at M = 1; a ring reset during an M = 1 run; BIST requested during the drain is refused and ``BUSY`` still
+falls; M = 0 and M = 1,025; 390 random-stream runs at M = 1 to 3 (at most 19,943 cycles against 27,776);
+``LATE_SLOTS`` and ``INCOMPLETE_SLOTS`` saturating at 65,535 in a run of 66,001 slots at M = 1. The harness,
+the scratch monitors and the scratch runs in this section are not kept in the repository. Where a committed
+bench run covers a case, the table names it. Not run: a core reset during a run, and the cases of R27 at other
+seeds of the bench's ring timing.
