@@ -270,3 +270,86 @@ falls; M = 0 and M = 1,025; 390 random-stream runs at M = 1 to 3 (at most 19,943
 the scratch monitors and the scratch runs in this section are not kept in the repository. Where a committed
 bench run covers a case, the table names it. Not run: a core reset during a run, and the cases of R27 at other
 seeds of the bench's ring timing.
+
+Plan of release 2.0
+-------------------
+
+Release 2.0 takes the stop fixes of release 1.1 into the RTL and rebuilds both levels with spare cells. Its
+plan was read for faults against the sign-off checks, the limits, mode changes and budgets, with the
+repository as it stood at release 1.1. The table keeps each finding with the fix in the plan and the run or
+check that must show it. Run r15 is the build run of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The partition's floorplan derives its core from the cell area at 52% starting utilization. The cells
+       that the stop fixes add give the core one more row, which takes the die past the area limit of
+       1,372,300 um² (release 1.0 leaves 44 um², run r10). The top's die grows with it past 7,420,000 um², and every
+       pin is placed again.
+     - blocks sign-off
+     - Both floorplans take release 1.0's die, core and pin positions as fixed inputs. The starting
+       utilization is reported with spare cells and without them.
+     - the die-area goals of run r15's sign-off; r15's record compares the LEF outline, the pins and the
+       top's ports with release 1.0
+   * - S2
+     - A spare scan flop whose clock or scan enable is tied cannot be stitched, fails the floorplan check that
+       puts every scan flop on a chain, and is a register without a clock for timing.
+     - blocks the build
+     - Spare flops hang on the core clock's tree with their scan enable on ``scan_en`` and are stitched into
+       the chains. Only their data and reset inputs are tied.
+     - scan stitching, ``make check-floorplan``, scan shift on the final netlists (``make check-scan``) and
+       sign-off's constrained check, in run r15
+   * - S3
+     - ``make signoff``, ``make release-checks`` and CI still run the ECO steps of release 1.1. Once the patch
+       and the ECO configurations leave main those steps fail, or their frozen ``except`` lists match nothing
+       in release 2.0.
+     - blocks sign-off
+     - The patch, both ECO configurations, their steps in ``make signoff``, ``make release-checks`` and CI, and
+       the three rows of release 1.1 in ``signoff/pending`` leave main in the same commit.
+     - a clean ``make signoff`` and ``make release-checks`` in run r15, and CI
+   * - S4
+     - Both bench lists already hold twelve runs, the most that sign-off accepts, and take longer than the
+       40 s that sign-off suggests. A thirteenth run fails the design check, and longer runs slow the mutants,
+       gate simulation and CI.
+     - blocks sign-off
+     - New cases join existing runs, and the longest runs give back time until the whole list is under 40 s.
+       CI time is measured before a change lands.
+     - sign-off's design and bench checks in run r15; the CI time in the README
+   * - S5
+     - A run with ``--record`` does not judge the record check, so a clean run with ``--record`` cannot show
+       that its figures repeat.
+     - claim without a run
+     - The record is made and committed from the development build. The clean run, without ``--record``,
+       judges lock and record.
+     - the record check of run r15
+   * - S6
+     - The partition's release bar would rest on a single mutant. Run r14's main bench caught 25 of 30, so
+       answering survivor 14 alone gives 26 of 30 against 85%, and a redrawn mutant or a time-out leaves the
+       bar open again.
+     - blocks the release
+     - Survivor 25 and the survivors of release 1.0 get a bench check where a run can reach them, and the
+       mutants run at the release bars before the full build.
+     - ``signoff run --only mutants --release`` at both levels, and ``make release-checks`` in run r15
+   * - S7
+     - Spare cells can fail the structure check (constant outputs), equivalence or the RTL check (registers
+       without a match) or coverage, and a full build finds that only at its end.
+     - costly to fix later
+     - A placed trial with spare cells goes through equivalence and ``--only equiv,rtl,structure,coverage``
+       first. Each allowance that these checks need is given with its reason, and none is wider than the
+       spare cells.
+     - the trial's sign-off excerpt in run r15's record
+   * - S8
+     - Spare cells of a few percent of a level cannot hold a change of release 1.1's size (552 gates and 18
+       registers in the partition's ECO of run r14), so spares sized from release 1.1 would promise more
+       than they give.
+     - misleading
+     - The spares are sized for a small fix of a few tens of gates and a few registers. The specification
+       states that a larger change needs new base layers.
+     - the specification's floorplan section
