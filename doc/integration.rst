@@ -8,42 +8,69 @@ TopMetal2 straps, and it is timed as a black box through its Liberty views. This
 place, power, clock, constrain and test the block. Ports, packets and registers are specified in the
 Moraine-RFI interface document, and behaviour in the Moraine-RFI specification.
 
-Figures in this guide come from run r10, the release run of a clean clone of commit 55a8c4a, whose whole
-sign-off gives ``SIGNOFF PASS`` for the partition and for the top, unless they are marked as release 1.1.
+Figures in this guide are those of release 1.0 and come from run r10, the release run of a clean clone of
+commit 55a8c4a, whose whole sign-off gives ``SIGNOFF PASS`` for the partition and for the top. Release 2.0
+keeps that die, core and pins. Its figures that depend on the new layout, such as timing, power, drop and
+chain lengths, will come from its build run, r15.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes the logic so that a run can always be stopped. In release 1.0 an M below the specified 16,
-written by mistake, could leave ``BUSY`` set until a core reset, at M = 1 even with silent sample streams. In
-release 1.1 such a run gives unspecified sums, but ``BUSY`` falls within M · 128 + 27,648 cycles of the write
-that clears ``RUN`` (with ``res_ready`` high), and ``LATE_SLOTS`` counts the slots that left late. The
-specification's sections on slot boundaries and late slots give the behaviour, and design review rows R17 to
-R28 the faults behind it. In range nothing changes: the records, the east stream and its timing are those of
-release 1.0. With release 1.0, keep M from 16 to 1,024.
+Release 2.0 is a full rebuild of both levels from the RTL of commit 2e2e553, which holds the stop fixes that
+release 1.1 made as an ECO. In release 1.0 an M below the specified 16, written by mistake, could leave
+``BUSY`` set until a core reset, in an overloaded run at M below 8 and at M = 1 with silent, short or resuming
+sample streams (design review rows R17 to R21 and R23 to R29). Release 1.1 fixed these cases by an ECO on
+release 1.0's routed databases, but it missed its goals on rerouted nets and is not signed off. Release
+2.0 places and routes the fixed logic afresh and adds spare cells to both levels, so that a later small fix
+can be made in the metal layers alone (see Spare cells).
 
-The change was made as an ECO on the released routed databases of both levels. Ports, pins, pin order,
-outline, power grid and clock tree are kept, and no released cell moved. What you must replace:
+For M from 16 to 1,024 the behaviour that the specification gives is unchanged, and the bench's in-range runs
+pass on release 1.0's RTL and on the fixed RTL alike (run r14, where the fixed RTL was release 1.1's ECO). An
+M from 1 to 15 is still outside the specified range and gives unspecified sums, but every run now stops. With
+``res_ready`` held high, ``BUSY`` falls within M · 128 + 27,648 cycles of the write that clears ``RUN``, as the
+specification's section on late slots derives, and ``LATE_SLOTS`` counts the slots that left late. The rule
+of release 1.0, that software must keep M from 16 to 1,024 so that a run can be stopped, is therefore lifted.
+Keep M in that range when you need sums that the specification defines.
+
+The block looks the same from outside:
+
+* The die, the core and every pin position are those of release 1.0. Run r15's record compares the LEF
+  outline, the pins and the top's ports with release 1.0. The grid script places the TopMetal2 straps and
+  the supply taps from the core and die sizes, and the tables of this guide are written again from run r15's
+  layout.
+* The ports of ``moraine`` and ``rfi_band`` are unchanged in the RTL since commit 55a8c4a.
+* The register map is unchanged. Since commit 55a8c4a the Moraine-RFI interface document has changed only the
+  descriptions of M in ``TOP_INTEGRATION`` and of ``LATE_SLOTS``, which now state the behaviour above. Every
+  address, field, reset value and access is as in release 1.0.
+* The constraints in ``constraints/`` are unchanged since commit 55a8c4a (``git log 55a8c4a.. --
+  constraints/`` lists no commit), and with them the port budgets.
+* The scan chains keep their number and their pins. Their lengths change, because the spare flops and the
+  registers of the fixes are stitched into them, and run r15 gives the new lengths.
+
+What you must replace:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.1
+     - Release 2.0
    * - Top GDS
-     - streamed again with the ECO'd partitions and the top's own ECO
-   * - Top netlist and Liberty views
-     - new, from the ECO'd top (the pins and the budgets are unchanged)
+     - new, merged with the new partitions
+   * - Top netlist and timing views
+     - new, from the rebuilt top, whose long integration changed
    * - Top LEF abstract
-     - unchanged in outline, pins and obstructions
-   * - Partition GDS, netlist and timing views
-     - new, for the ECO'd ``rfi_band``
-   * - Partition LEF abstract
-     - unchanged but for antenna areas
+     - written again from the new layout, with the outline and pins of release 1.0
+   * - Partition GDS, LEF abstract and timing views
+     - new, for the rebuilt ``rfi_band``
+   * - Parasitics
+     - new, from the new layouts
+   * - Constraints (``sdc/`` of the hand-off)
+     - unchanged in ``constraints/``. The hand-off's files name the clock reference pins of the layout, so
+       replace your copy only if they differ from release 1.0's.
 
-Release 1.0 stays buildable from the same checkout: ``make signoff`` builds it first and then applies the ECO
-to its databases, so both releases' views come from one run. The figures of release 1.1 are in the README and
-in run records r12 to r14.
+Release 2.0 is signed off once run r15 gives ``SIGNOFF PASS`` at both levels. Until then release 1.0 remains
+the signed-off release, with M kept from 16 to 1,024. Release 1.1 is replaced by release 2.0, and its views
+can be built only from an older checkout (commit 6062888, the ECO stages of run r14).
 
 Outline and orientation
 -----------------------
@@ -780,4 +807,5 @@ Estimates and open items
   errs high.
 * The top engine's BIST run time is not given in the specification. Memory BIST passes in simulation of the
   final netlists of both levels, clean and with a fault in each of the 18 macros (``make check-bist``, run r10).
-* ``TOP_INTEGRATION`` accepts M below the specified 16. Keep M from 16 to 1,024.
+* ``TOP_INTEGRATION`` accepts M below the specified 16. With release 1.0, keep M from 16 to 1,024. With
+  release 2.0 an M from 1 to 15 gives unspecified sums, and every run stops within the bound above.
