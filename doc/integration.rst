@@ -36,16 +36,16 @@ The block looks the same from outside:
 
 * The die, the core and every pin position are those of release 1.0. Run r15's record compares the LEF
   outline, the pins and the top's ports with release 1.0. The grid script places the TopMetal2 straps and
-  the supply taps from the core and die sizes, and the tables of this guide are written again from run r15's
-  layout.
+  the supply taps from the core and die sizes, and the tables of this guide will be written again from run
+  r15's layout.
 * The ports of ``moraine`` and ``rfi_band`` are unchanged in the RTL since commit 55a8c4a.
 * The register map is unchanged. Since commit 55a8c4a the Moraine-RFI interface document has changed only the
   descriptions of M in ``TOP_INTEGRATION`` and of ``LATE_SLOTS``, which now state the behaviour above. Every
   address, field, reset value and access is as in release 1.0.
-* The constraints in ``constraints/`` are unchanged since commit 55a8c4a (``git log 55a8c4a.. --
-  constraints/`` lists no commit), and with them the port budgets.
-* The scan chains keep their number and their pins. Their lengths change, because the spare flops and the
-  registers of the fixes are stitched into them, and run r15 gives the new lengths.
+* The constraints in ``constraints/`` are unchanged since commit 55a8c4a, and with them the port budgets.
+  ``git log 55a8c4a.. -- constraints/`` lists no commit.
+* The scan chains keep their number and their pins. Their lengths will change, because the registers of the
+  fixes and the spare flops are stitched into them, and run r15 gives the new lengths.
 
 What you must replace:
 
