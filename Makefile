@@ -50,7 +50,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
 	@grep -E "FLOW-040" $(BUILD)/$(1)/1_synth.log || true
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth/$(1).v $(2) FORCE
-	$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SHARED) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1).sdc $(2))
+	$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SHARED) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/outline.txt constraints/$(1).sdc $(2))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	@echo "floorplan: $(1)"
@@ -167,6 +167,16 @@ check-floorplan-bad:
 	else \
 	    echo "floorplan check failed on the bad input, as it must"; \
 	fi
+
+# Write the outline tables from a build of release 1.0, named by RELEASE_BUILD
+outline-tables:
+	@test -n "$(RELEASE_BUILD)" || { echo "outline-tables: set RELEASE_BUILD to a build folder of release 1.0"; exit 1; }
+	$(PYTHON) scripts/check_outline.py $(RELEASE_BUILD)/rfi_band/routed/rfi_band.lef --write flow/rfi_band/outline.txt \
+	    --note "the routed abstract of release 1.0 (commit 55a8c4a, make backend-rfi_band)"
+	$(PYTHON) scripts/check_outline.py $(RELEASE_BUILD)/moraine/final.def --write flow/moraine/outline.txt \
+	    --note "the final DEF of release 1.0 (commit 55a8c4a, make backend-moraine)"
+
+.PHONY: outline-tables
 
 # Prove the stitched netlist equal to the RTL
 equivalence-rfi_band: $(BUILD)/rfi_band/5_scan_stitch.odb

@@ -131,3 +131,60 @@ proc find_macros {master_name} {
     }
     return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
 }
+
+# Read a level's outline table: the die and every pin shape, in database units
+proc read_outline {path} {
+    set die {}
+    set pins {}
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] == 0 || [string match #* [lindex $line 0]]} {
+            continue
+        }
+        switch -- [lindex $line 0] {
+            die {
+                set die [lrange $line 1 4]
+            }
+            pin {
+                lappend pins [lrange $line 1 end]
+            }
+            default {
+                error "outline: cannot read '$line' in $path"
+            }
+        }
+    }
+    close $channel
+    if {[llength $die] != 4} {
+        error "outline: $path has no die"
+    }
+    return [list $die $pins]
+}
+
+# Place the signal pins of an outline table where they stand in it
+# Every signal port must have exactly one shape there, and every shape a port.
+proc place_outline_pins {pins} {
+    set block [ord::get_db_block]
+    set placed {}
+    foreach pin $pins {
+        lassign $pin name direction use layer x0 y0 x1 y1
+        if {$use in {POWER GROUND}} {
+            continue
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "outline: pin $name is not a port of [$block getName]"
+        }
+        if {[dict exists $placed $name]} {
+            error "outline: pin $name has more than one shape"
+        }
+        set centre [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+        set size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+        place_pin -pin_name $name -layer $layer -location $centre -pin_size $size -placed_status
+        dict set placed $name 1
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+            error "outline: port [$bterm getName] has no place in the outline"
+        }
+    }
+    puts "outline: [dict size $placed] pins placed as the outline gives them"
+}

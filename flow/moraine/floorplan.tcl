@@ -35,9 +35,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the die around a horizontal spine
+# Find the least die around a horizontal spine
 # Margins are whole sites and rows just over 20 um, and the channel whole sites just under 40 um.
-# The spine holds the SRAM stack with a pin channel between the two macros, and at least the top's
+# The spine must hold the SRAM stack with a pin channel between the two macros, and at least the top's
 # cells and SRAMs at the partitions' starting utilization.
 set row_height 3.78
 set site_width 0.48
@@ -46,14 +46,28 @@ set margin_y [expr {ceil(20.0 / $row_height) * $row_height}]
 set channel [expr {floor(40.0 / $site_width) * $site_width}]
 set halo 10.0
 set pin_channel 120.0
-set die_width [expr {2 * $margin_x + 2 * $partition_width + $channel}]
-set spine_width [expr {$die_width - 2 * $margin_x}]
+set least_width [expr {2 * $margin_x + 2 * $partition_width + $channel}]
 set stack_height [expr {2 * $memory_height + 4 * $halo + $pin_channel}]
-set area_height [expr {($cell_area + 2 * $memory_width * $memory_height) / 0.52 / $spine_width}]
-set spine_height [expr {ceil(max($stack_height, $area_height) / $row_height) * $row_height}]
-set die_height [expr {2 * $margin_y + 2 * $partition_height + $spine_height}]
-puts [format "floorplan: top cells %.0f um2, spine %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $spine_width $spine_height $die_width $die_height]
+set area_height [expr {($cell_area + 2 * $memory_width * $memory_height) / 0.52 / ($least_width - 2 * $margin_x)}]
+
+# Take the die from release 1.0's outline
+# The outline is the specification's goal, so it is held as that release left it and not sized again from
+# cell area. The spine is what the partitions leave of it.
+lassign [read_outline $flow_dir/moraine/outline.txt] die outline_pins
+set die_width [expr {([lindex $die 2] - [lindex $die 0]) / 1000.0}]
+set die_height [expr {([lindex $die 3] - [lindex $die 1]) / 1000.0}]
+set spine_width [expr {$die_width - 2 * $margin_x}]
+set spine_height [expr {$die_height - 2 * $margin_y - 2 * $partition_height}]
+if {abs($die_width - $least_width) > 0.001 || $spine_height < max($stack_height, $area_height)} {
+    error [format "floorplan: die %.2f x %.2f um does not fit the partitions and a spine of %.2f um" \
+        $die_width $die_height [expr {max($stack_height, $area_height)}]]
+}
+set spine_area [expr {$spine_width * $spine_height}]
+set memory_area [expr {2 * $memory_width * $memory_height}]
+puts [format "floorplan: top cells %.0f um2, spine %.2f x %.2f um (%.2f um at 52%%), die %.2f x %.2f um" \
+    $cell_area $spine_width $spine_height $area_height $die_width $die_height]
+puts [format "floorplan: starting utilization of the spine %.1f%%" \
+    [expr {100 * ($cell_area + $memory_area) / $spine_area}]]
 
 # Make the die and rows
 initialize_floorplan -site CoreSite \
@@ -119,15 +133,10 @@ foreach row [$block getRows] {
     }
 }
 
-# Place the pins by edge
+# Place the pins as release 1.0 placed them
 # Sample and blank pins enter the spine from the west, results leave it east, and the ring, test, scan,
 # clock and reset pins enter from the south through the channel between the southern partitions.
-set spine_pins [format "%.2f-%.2f" [expr {$spine_bottom + 10}] [expr {$spine_top - 10}]]
-set_io_pin_constraint -pin_names [get_ports {smp* pblank[*]}] -region left:$spine_pins
-set_io_pin_constraint -pin_names [get_ports {res_*}] -region right:$spine_pins
-set south_pins [format "%.2f-%.2f" [expr {$margin_x + $partition_width + 2}] [expr {$margin_x + $partition_width + $channel - 2}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n rng_* tck trst_n tms tdi tdo scan_* test_mode}] -region bottom:$south_pins
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 0.84
+place_outline_pins $outline_pins
 
 # Build the power grid
 source $flow_dir/moraine/pdn.tcl

@@ -39,27 +39,33 @@ set accumulator_height [expr {double([$accumulator_master getHeight]) / $dbu}]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 
-# Size the core at the starting utilization
-# The width holds both accumulators side by side with a routing channel between their halos.
-set utilization 0.52
+# Take the die from release 1.0's outline
+# The outline is the specification's goal and the top is built around it, so it is held as that release
+# left it and not sized again from cell area. The core is the die less a margin of four sites and a row.
+lassign [read_outline $flow_dir/rfi_band/outline.txt] die outline_pins
+set die_width [expr {([lindex $die 2] - [lindex $die 0]) / 1000.0}]
+set die_height [expr {([lindex $die 3] - [lindex $die 1]) / 1000.0}]
 set halo 10.0
 set channel 40.0
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil((2 * $accumulator_width + 2 * $halo + $channel) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set least_height [expr {$accumulator_height + $tile_height + 4 * $halo + 20 * $row_height}]
-if {$core_height < $least_height} {
-    set core_height [expr {ceil($least_height / $row_height) * $row_height}]
-}
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-
-# Make the die and rows
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set least_width [expr {2 * $accumulator_width + 2 * $halo + $channel}]
+set least_height [expr {$accumulator_height + $tile_height + 4 * $halo + 20 * $row_height}]
+if {$core_width < $least_width || $core_height < $least_height} {
+    error [format "floorplan: core %.2f x %.2f um cannot hold the macros, which need %.2f x %.2f um" \
+        $core_width $core_height $least_width $least_height]
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: starting utilization %.1f%%" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# Make the die and rows
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -97,33 +103,10 @@ foreach inst [concat $accumulators $tiles] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Place the ports by interface at the east end of the south edge
-# Samples and pulse blank sit at the east end, which the top places at the middle of the die.
-set port_left [expr {$core_left + 2 * $tile_width + 4 * $halo + $channel + 20.0}]
-set port_right [expr {$die_width - 20.0}]
-set interfaces {
-    report       {rpt_*}
-    reintegrate  {rei_*}
-    fused        {fus_*}
-    registers    {cfg_*}
-    control      {run slot_strobe bist_*}
-    test         {scan_* test_mode}
-    clock        {clk rst_n}
-    sample       {smp_* pblank}
-}
-set pin_count 0
-dict for {interface patterns} $interfaces {
-    dict set interface_ports $interface [get_ports $patterns]
-    incr pin_count [llength [dict get $interface_ports $interface]]
-}
-set pin_pitch [expr {($port_right - $port_left) / $pin_count}]
-set start $port_left
-dict for {interface ports} $interface_ports {
-    set end [expr {$start + [llength $ports] * $pin_pitch}]
-    set_io_pin_constraint -pin_names $ports -region [format "bottom:%.2f-%.2f" $start $end]
-    set start $end
-}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.84
+# Place the ports as release 1.0 placed them
+# The ports sit by interface at the east end of the south edge, samples and pulse blank easternmost, where
+# the top places them at the middle of the die.
+place_outline_pins $outline_pins
 
 # Build the power grid
 source $flow_dir/rfi_band/pdn.tcl
