@@ -386,6 +386,145 @@ Every other partition port is registered on both sides and gets half a period.
    * - ``scan_*`` in shift mode
      - 25 ns
 
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Both levels keep the outline of release 1.0, which has been the specification's outline goal since the RTL
+freeze. The floorplans take the die and the place, layer and size of every pin from tables written from
+release 1.0's own views, the partition's routed abstract and the top's final DEF, and no longer size the core
+from cell area. A change in cell count therefore moves neither the outline nor the pins that the top and the
+partitions meet at. ``make check-outline`` compares the partition's abstract and the top's DEF with these
+tables and fails on any difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Standard-cell area
+     - Signal pins
+   * - ``rfi_band``
+     - 1,469.76 × 933.66 um
+     - core 1,465.92 × 926.10 um, inside a margin of four sites and one row
+     - 217, on the south edge east of the tile SRAMs
+   * - ``moraine``
+     - 3,019.68 × 2,457.00 um
+     - spine 2,979.36 × 544.32 um between the two rows of partitions
+     - 214, samples and blank west, results east, the rest south
+
+The starting utilization is the area of the cells, with scan flops in place of plain ones, and of the macros
+over the core. At the top it is the top's own cells and SRAMs over the spine, whose height is set by the SRAM
+stack (two macros of 191.34 um, four halos of 10 um and a pin channel of 120 um) and not by the top's cells,
+which would need 460 um at 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Without spare cells
+     - With spare cells
+   * - ``rfi_band``
+     - 52.2%
+     - 53.0%
+   * - ``moraine`` (spine)
+     - 43.9%
+     - 44.4%
+
+These figures come from the floorplan logs of run r15. The partition stays within two points of its 52%
+target.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries groups of spare cells, so that a small logic fix can be made in the metal layers alone.
+The groups are placed at the floorplan, before placement and scan stitching, and are fixed there. Every group
+holds the same twelve cells in two adjacent rows, 25.44 um wide and 7.56 um high, which fits the 40 um
+channels between macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use in a fix
+   * - ``sg13g2_inv_2``
+     - 1
+     - inversion, a weak buffer
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffering, delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - two-input logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms, inverted
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare, parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select, or hold a register beside the spare flop
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - register with asynchronous reset, the scan flop that the flow uses
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2, 1
+     - ties of the group's inputs
+
+Every input of a group is tied, at most eight to a tie cell, because the kit allows a fanout of eight. The
+flop's D and most gate inputs are tied low, and the flop's reset and the last gate inputs high. Gate outputs
+are left open. The flop is clocked from ``clk`` and built into its clock tree, its scan enable is on
+``scan_en``, and it is stitched into a scan chain like every other flop, so it shifts in test and loads a
+constant low in function. The gates and tie cells are kept from sizing and removal by repair. The flop is
+not, because the clock tree builder leaves a kept register off the tree.
+
+A group is within a stated reach of every point of the rows, measured in a straight line to the group's
+centre: 100 um in the partition and 150 um at the top. A wire of 100 um on Metal2 to Metal5 adds about 20 fF,
+which a drive-1 cell charges in well under 0.1 ns, small against the partition's setup slack of release 1.0
+(+0.233 ns). The top has more slack (+0.674 ns), so its reach is 150 um.
+The groups are set on a square lattice of pitch √2 times the reach, which leaves every point of a lattice
+cell within one reach of a corner, and each is moved to the nearest free pair of rows. Where a lattice point
+falls on a macro, a group is added at the free span nearest to each row point still out of reach.
+
+The partition's rows cover about 0.95 mm² (the core less the four macros and their halos), or 47 lattice
+cells of 0.02 mm². Groups along the macro edges bring the count to 63. The top's spine, less its SRAM stack,
+takes 38 groups in three rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Groups
+     - Cells
+     - Farthest row point from a group
+     - Farthest row point from its fourth group
+   * - ``rfi_band``
+     - 100 um
+     - 63
+     - 756
+     - 99.5 um
+     - 259.2 um
+   * - ``moraine``
+     - 150 um
+     - 38
+     - 456
+     - 148.4 um
+     - 548.3 um
+
+The figures come from the floorplan logs of run r15. The spare cells are 2.8% of the partition's 26,751
+placed cells and 1.6% of the top's 29,045 in that run.
+
+The four groups nearest to any point of the partition hold 32 gates and four registers, so a fix of a few
+tens of gates and a few registers can be made anywhere in the core. A change of release 1.1's size, 552
+gates and 18 registers, does not fit: it is more than the 504 spare gates of the whole partition, and its
+registers alone would take 18 groups spread over about 0.36 mm², a third of the rows, with wires of several
+hundred micrometres. Such a change needs new base layers.
+
 Size
 ----
 
