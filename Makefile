@@ -50,7 +50,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
 	@grep -E "FLOW-040" $(BUILD)/$(1)/1_synth.log || true
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth/$(1).v $(2) FORCE
-	$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SHARED) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/outline.txt constraints/$(1).sdc $(2))
+	$(call stamp,$(BUILD)/$(1)/stamps/floorplan,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SHARED) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/outline.txt flow/spare_cells.tcl constraints/$(1).sdc $(2))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	@echo "floorplan: $(1)"

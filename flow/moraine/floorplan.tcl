@@ -66,7 +66,7 @@ set spine_area [expr {$spine_width * $spine_height}]
 set memory_area [expr {2 * $memory_width * $memory_height}]
 puts [format "floorplan: top cells %.0f um2, spine %.2f x %.2f um (%.2f um at 52%%), die %.2f x %.2f um" \
     $cell_area $spine_width $spine_height $area_height $die_width $die_height]
-puts [format "floorplan: starting utilization of the spine %.1f%%" \
+puts [format "floorplan: starting utilization of the spine %.1f%% without spare cells" \
     [expr {100 * ($cell_area + $memory_area) / $spine_area}]]
 
 # Make the die and rows
@@ -140,5 +140,11 @@ place_outline_pins $outline_pins
 
 # Build the power grid
 source $flow_dir/moraine/pdn.tcl
+
+# Add the spare cell groups
+set spare_reach 150.0
+source $flow_dir/spare_cells.tcl
+puts [format "floorplan: starting utilization of the spine %.1f%% with %.0f um2 of spare cells" \
+    [expr {100 * ($cell_area + $memory_area + $spare_area) / $spine_area}] $spare_area]
 
 save_stage 2_floorplan

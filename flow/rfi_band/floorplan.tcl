@@ -62,7 +62,7 @@ if {$core_width < $least_width || $core_height < $least_height} {
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
-puts [format "floorplan: starting utilization %.1f%%" \
+puts [format "floorplan: starting utilization %.1f%% without spare cells" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # Make the die and rows
@@ -110,5 +110,11 @@ place_outline_pins $outline_pins
 
 # Build the power grid
 source $flow_dir/rfi_band/pdn.tcl
+
+# Add the spare cell groups
+set spare_reach 100.0
+source $flow_dir/spare_cells.tcl
+puts [format "floorplan: starting utilization %.1f%% with %.0f um2 of spare cells" \
+    [expr {100 * ($cell_area + $macro_area + $spare_area) / $core_area}] $spare_area]
 
 save_stage 2_floorplan
