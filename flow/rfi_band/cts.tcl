@@ -29,8 +29,11 @@ estimate_parasitics -placement
 
 # Build the tree
 # Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds at most eight sinks. The skew
-# bound keeps the port registers near the mean arrival that the port budgets count from.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15
+# bound keeps the port registers near the mean arrival that the port budgets count from. Clusters span at
+# most 60 um, because a lone spare flop joined to a far cluster spread the registers' arrivals and cost
+# 0.17 ns of setup.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 160 \
+    -max_skew 0.15
 
 # Read the constraints again against the built tree
 # The port budgets now count from the registers' mean clock arrival, as sign-off counts them.
