@@ -168,6 +168,17 @@ check-floorplan-bad:
 	    echo "floorplan check failed on the bad input, as it must"; \
 	fi
 
+# Hold both levels to release 1.0's outline and pins
+# The partition's routed abstract and the top's final DEF are compared with the tables that the floorplans
+# read, which outline-tables wrote from release 1.0's own views.
+check-outline:
+	$(PYTHON) scripts/check_outline.py flow/rfi_band/outline.txt $(BUILD)/rfi_band/routed/rfi_band.lef
+	$(PYTHON) scripts/check_outline.py flow/moraine/outline.txt $(BUILD)/moraine/final.def
+
+# Show the outline check failing on a top DEF with one port moved
+check-outline-bad:
+	sh scripts/selftest_check_outline.sh $(BUILD)/moraine/final.def
+
 # Write the outline tables from a build of release 1.0, named by RELEASE_BUILD
 outline-tables:
 	@test -n "$(RELEASE_BUILD)" || { echo "outline-tables: set RELEASE_BUILD to a build folder of release 1.0"; exit 1; }
@@ -176,7 +187,7 @@ outline-tables:
 	$(PYTHON) scripts/check_outline.py $(RELEASE_BUILD)/moraine/final.def --write flow/moraine/outline.txt \
 	    --note "the final DEF of release 1.0 (commit 55a8c4a, make backend-moraine)"
 
-.PHONY: outline-tables
+.PHONY: check-outline check-outline-bad outline-tables
 
 # Prove the stitched netlist equal to the RTL
 equivalence-rfi_band: $(BUILD)/rfi_band/5_scan_stitch.odb
