@@ -781,3 +781,66 @@ Estimates and open items
 * The top engine's BIST run time is not given in the specification. Memory BIST passes in simulation of the
   final netlists of both levels, clean and with a fault in each of the 18 macros (``make check-bist``, run r10).
 * ``TOP_INTEGRATION`` accepts M below the specified 16. Keep M from 16 to 1,024.
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells for a metal-only fix, in groups of twelve cells over two
+adjacent rows. Every instance of a group is named ``spare_<group>_<member>``, such as ``spare_17_nand2`` or
+``spare_17_flop``, with groups numbered from 0 in each level. Inside the top the partition's spares keep
+their names under ``u_band0`` to ``u_band3``. The partition has 63 groups, so that every point of its rows
+lies within 100 um of a group, and the top has 38 in the spine, within 150 um. The specification's section
+on spare cells derives these figures (run r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Member
+     - Cell
+     - Connections as placed
+   * - ``tie_low_a``, ``tie_low_b``
+     - ``sg13g2_tielo``
+     - drive the nets ``spare_<group>_low_a`` and ``spare_<group>_low_b``
+   * - ``tie_high``
+     - ``sg13g2_tiehi``
+     - drives the net ``spare_<group>_high``
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - input on a tie net, output open
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - inputs on tie nets, output open
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - inputs on tie nets, output open
+   * - ``xor2``, ``mux2``
+     - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - inputs on tie nets, output open
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - D on ``spare_<group>_low_a``, RESET_B on ``spare_<group>_high``, CLK on a leaf of the ``clk`` tree,
+       SCE on ``scan_en``, SCD and Q in a scan chain
+
+To use a gate, move its inputs from the tie nets to the nets of the fix and connect its output. To use the
+flop, move D to its new logic and RESET_B to the level's synchronized core reset, and take the new signal
+from Q or Q_N. Leave Q on its scan chain and SCD and SCE as they are, so that the chain and the scan test
+stay unchanged. The gates and tie cells are marked do-not-touch in the layout database. The flop is not,
+because the clock tree builder leaves such a register off the tree.
+
+To find the free spares nearest to the logic that you change, load ``flow/spare_nearest.tcl`` in a layout
+session that has read the level's final database. Its procedure ``spare_nearest`` takes a cell, a point in
+um and a count, and lists the nearest free spares of that cell with their distance and centre in um. A gate
+counts as free while its output has no net, and a flop while its D is still on its tie net. For example, on
+the partition of run r15::
+
+    read_db build/rfi_band/final.odb
+    source flow/spare_nearest.tcl
+    spare_nearest sg13g2_nand2_1 700 500 4
+
+which prints::
+
+    {spare_28_nand2 67.42 632.64 497.07} {spare_29_nand2 74.30 774.24 497.07} ...
+
+A fix of up to 32 gates and four registers finds them in the four groups nearest to any point, within
+260 um in the partition. A change of release 1.1's size does not fit in the spares and needs new base
+layers.
