@@ -799,7 +799,7 @@ failing test. The figures of the frozen RTL, from the whole sign-off of the clea
      - 28,018
    * - Core at 52% starting utilization
      - 1,465.92 × 926.10 um
-     - spine 2,979.36 × 521.64 um
+     - spine 2,979.36 × 544.32 um
    * - Die
      - 1,469.76 × 933.66 um
      - 3,019.68 × 2,457.00 um
