@@ -536,9 +536,10 @@ limits.
 The flat netlist does not tell which unit a gate belongs to, so ``make size-breakdown`` synthesizes each
 level a second time with every module kept and writes ``runs/size_breakdown.csv``. That run optimizes across
 module borders as the flat run does and only then groups the cells by module, and it leaves the sign-off
-netlist as it is. It also checks that both netlists hold the same registers under the same names. The
-tables below come from that run on the RTL of commit 762d488, whose flat netlists are identical to those of
-the clean build. Share is a unit's part of the sum of units, and cell area is the standard-cell area in the
+netlist as it is. It also checks that both netlists hold the same registers under the same names. Each
+level's spare cells, which the floorplan adds, stand in a row of their own (``spare_*``) after the sign-off
+netlist. They belong to no unit and are not counted against the size estimates. The tables below come from
+that run on the RTL of commit 762d488, whose flat netlists are identical to those of the clean build. Share is a unit's part of the sum of units, and cell area is the standard-cell area in the
 slow-corner Liberty, without macros.
 
 .. list-table:: Partition ``rfi_band`` by unit, D = 4

@@ -257,9 +257,17 @@ if {$worst > $reach} {
     error [format "spare cells: a row lies %.1f um from the nearest group, over %.1f um" [expr {double($worst) / $dbu}] $spare_reach]
 }
 
-# Sum the spares' area
+# Sum the spares' area and write their row of the size table
+# The row stands beside the units of synthesis and is not part of any unit's count.
 set spare_area 0.0
+set liberty_area 0.0
 dict for {master_name count} $spare_count {
     set master [$db findMaster $master_name]
     set spare_area [expr {$spare_area + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set liberty_area [expr {$liberty_area + $count * [get_property [get_lib_cells $master_name] area]}]
 }
+set buffers [expr {[dict exists $spare_count sg13g2_buf_2] ? [dict get $spare_count sg13g2_buf_2] : 0}]
+set table [open $build_dir/spare_cells.csv w]
+puts $table "level,unit,module,cells,buffers,flops,macros,cell_area_um2,share_percent"
+puts $table [format "%s,spare_*,spare cells,%d,%d,%d,0,%.0f," [$block getName] $cells $buffers [llength $groups] $liberty_area]
+close $table
