@@ -516,8 +516,8 @@ takes 38 groups in three rows.
      - 148.4 um
      - 548.3 um
 
-The figures come from the floorplan logs of run r15. The spare cells are 2.8% of the partition's 26,751
-placed cells and 1.6% of the top's 29,045 in that run.
+The figures come from the floorplan logs of run r15. The spare cells are 2.8% of the partition's 27,060
+placed cells and 1.6% of the top's 28,801 in that run.
 
 The four groups nearest to any point of the partition hold 32 gates and four registers, so a fix of a few
 tens of gates and a few registers can be made anywhere in the core. A change of release 1.1's size, 552
@@ -539,7 +539,8 @@ module borders as the flat run does and only then groups the cells by module, an
 netlist as it is. It also checks that both netlists hold the same registers under the same names. Each
 level's spare cells, which the floorplan adds, stand in a row of their own (``spare_*``) after the sign-off
 netlist. They belong to no unit and are not counted against the size estimates. The tables below come from
-that run on the RTL of commit 762d488, whose flat netlists are identical to those of the clean build. Share is a unit's part of the sum of units, and cell area is the standard-cell area in the
+that run on the RTL of commit 762d488, whose flat netlists are identical to those of the clean build.
+Share is a unit's part of the sum of units, and cell area is the standard-cell area in the
 slow-corner Liberty, without macros.
 
 .. list-table:: Partition ``rfi_band`` by unit, D = 4

@@ -260,5 +260,25 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 311 cells added, 67 removed
+   * - r15 release 2.0 trial, spare cells
+     - 7ae6101
+     - rfi_band
+     - GDS; equiv, rtl, structure, coverage, slack, electrical pass (sign-off)
+     - +0.197 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - none
+     - 0
+     - 27,060 placed cells, 756 of them spare
+   * - r15 release 2.0 trial, spare cells
+     - 7ae6101
+     - moraine
+     - GDS; equiv, rtl, structure, coverage, slack, electrical pass (sign-off)
+     - +0.689 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - none
+     - 0
+     - 28,801 placed top cells, 456 of them spare
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.

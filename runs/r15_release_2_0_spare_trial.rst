@@ -1,0 +1,184 @@
+Release 2.0 trial: the held outline and spare cells
+===================================================
+
+Release 2.0 rebuilds both levels from RTL that carries the release 1.1 stop fixes, 231 more cells in the
+partition and 259 at the top. This run held both floorplans to release 1.0's outline and pins, added the
+spare cells of the specification's floorplan section, and built both levels to GDS (``make backend-rfi_band
+backend-moraine THREADS=4``) on commit 7ae6101. It then ran equivalence, the sign-off checks that spare
+cells can upset, the scan and floorplan checks and a timing look. For comparison, release 1.0 was rebuilt
+from a clone of commit 55a8c4a in a folder of its own with the same command. That build gives the figures of
+run r10: a die of 1,469.76 × 933.66 um and 3,019.68 × 2,457.00 um, and 26,046 and 28,016 placed cells.
+
+Outline and pins
+----------------
+
+With the core sized from cell area at 52%, the partition would have gained a row (core 1,465.92 × 929.88 um, a
+die of about 1,377,800 um² against the goal's maximum of 1,372,300 um²), and the top would have grown to about
+7,442,000 um² against 7,420,000 um². The
+floorplans now read the die and every pin shape from ``flow/rfi_band/outline.txt`` and
+``flow/moraine/outline.txt``, which ``make outline-tables`` wrote from release 1.0's routed partition
+abstract and final top DEF. ``make check-outline`` on this build, and the same script run straight against
+release 1.0's own files::
+
+    outline check: build/rfi_band/routed/rfi_band.lef against flow/rfi_band/outline.txt (219 pins, 327 shapes)
+    outline check: PASS, die 1469.76 x 933.66 um and every pin shape equal
+    outline check: build/moraine/final.def against flow/moraine/outline.txt (216 pins, 334 shapes)
+    outline check: PASS, die 3019.68 x 2457.00 um and every pin shape equal
+    outline check: build/rfi_band/routed/rfi_band.lef against .../rfi_band/routed/rfi_band.lef (219 pins, 327 shapes)
+    outline check: PASS, die 1469.76 x 933.66 um and every pin shape equal
+    outline check: build/moraine/final.def against .../moraine/final.def (216 pins, 334 shapes)
+    outline check: PASS, die 3019.68 x 2457.00 um and every pin shape equal
+
+The shapes include the supply pins. The four partitions sit at the same origins as in release 1.0.
+``make check-outline-bad`` moves ``clk`` by one site in a copy of the top's DEF::
+
+    FAIL: pin clk shapes differ: reference has [('Metal2', 1509020, 0, 1509220, 720)], candidate has [('Metal2', 1509500, 0, 1509700, 720)]
+    outline check: FAIL, 1 difference
+    selftest: PASS: the outline check failed on the moved port, as it must
+
+Spare cells
+-----------
+
+From the floorplan logs::
+
+    floorplan: starting utilization 52.2% without spare cells
+    spare cells: 63 groups of 12 cells, 756 cells in all
+    spare cells: every row within 99.5 um of a group and 259.2 um of four
+    floorplan: starting utilization 53.0% with 10859 um2 of spare cells
+
+    floorplan: starting utilization of the spine 43.9% without spare cells
+    spare cells: 38 groups of 12 cells, 456 cells in all
+    spare cells: every row within 148.4 um of a group and 548.3 um of four
+    floorplan: starting utilization of the spine 44.4% with 6550 um2 of spare cells
+
+Every spare survives to the final netlists: 63 of each gate and flop in the partition, 38 at the top. The
+spare flops sit on leaves of the ``clk`` tree with SCE on a ``scan_en`` buffer, and stitching took them into
+the chains (partition 733, 734, 733, 734 flops; top chains 16 to 19 of 873).
+
+Two faults found by the trial
+-----------------------------
+
+The first trial build named each tie net after its tie cell. Sign-off could not read the final netlist, so
+structure, equiv and rtl failed before any check::
+
+    ERROR rtl          0 of 1 items passed, 10 s
+            error run: yosys exited with 1: .../layout/final.v:98370: ERROR: Cannot add cell `\spare_0_tie_high'
+            because a signal with the same name was already created at .../layout/final.v:23484.7-23484.23!
+
+The tie nets are now ``spare_<group>_low_a``, ``_low_b`` and ``_high``.
+
+The second build passed the partition's slack, but the top's failed on the partitions' timing view::
+
+    fail min_period/func/slow_1p08V_125C: -0.01678 ns (at least 0), u_band0/clk; 4 of 4 endpoints miss
+
+The view's minimum period is the partition's own worst register path in the layout's extraction, which had
+fallen to −0.017 ns. A scratch build of the same RTL without spares gave +0.145 ns. The tree builder had
+joined the lone spare flops to far clusters and built the partition's tree another way, so the timer put the
+registers 465 ps apart against 304 ps. Sink clusters of the partition's tree now span at most 60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition build
+     - Register spread at the tree
+     - Setup after routing (layout's extraction)
+     - Hold, fast corner
+     - Top's min_period in sign-off
+   * - 2.0 RTL, no spares (scratch)
+     - 304 ps
+     - +0.145 ns
+     - +0.058 ns
+     - not run
+   * - With spares (commit 7edeaab)
+     - 465 ps
+     - −0.017 ns
+     - −0.002 ns
+     - −0.017 ns, fail
+   * - With spares, clusters of 60 um (commit 7ae6101)
+     - 324 ps
+     - +0.168 ns
+     - +0.043 ns
+     - pass
+
+Trial results
+-------------
+
+On commit 7ae6101, each sign-off run in a folder of its own. The build of commit 751fa79, which changes only
+the spare row of the size table, gives byte-identical final DEFs, netlists, partition abstract and streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rfi_band
+     - moraine
+   * - ``make equivalence-LEVEL``
+     - EQUIVALENT (exit 0)
+     - EQUIVALENT (exit 0)
+   * - equiv, sign-off
+     - PASS, 6 of 6
+     - PASS, 6 of 6
+   * - rtl, sign-off
+     - PASS, 7 of 7 (364 of 9,644 points by random cycles)
+     - PASS, 7 of 7 (116 of 11,885 points by random cycles)
+   * - structure, sign-off
+     - PASS, 7 of 7
+     - PASS, 6 of 6
+   * - coverage, sign-off
+     - PASS, lines 99.2%, branches 99.3%
+     - PASS
+   * - ``make check-scan``
+     - SCAN SHIFT PASS, 4 chains
+     - SCAN SHIFT PASS, 21 chains
+   * - ``make check-floorplan``
+     - passed, 53.0% at the floorplan, 2,934 scan flops all on chains
+     - passed, 3,575 scan flops all on chains
+   * - slack, electrical, sign-off
+     - PASS, 60 of 60 and 28 of 28
+     - PASS, 69 of 69 and 28 of 28
+
+The spares needed no ``[[allow]]`` or other entry in either sign-off configuration: structure passed with
+the spare gates' inputs tied and outputs open, and equiv and rtl passed with the spare flops in the
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rfi_band 1.0 (r10)
+     - rfi_band 2.0 (r15)
+     - moraine 1.0 (r10)
+     - moraine 2.0 (r15)
+   * - Setup slack, slow corner, sign-off
+     - +0.233 ns
+     - +0.197 ns
+     - +0.674 ns
+     - +0.689 ns
+   * - Hold slack, fast corner, sign-off
+     - +0.074 ns
+     - +0.064 ns
+     - +0.066 ns
+     - +0.066 ns
+   * - Synthesized cells
+     - 21,230
+     - 21,461
+     - 23,013
+     - 23,272
+   * - Placed cells, without fill
+     - 26,046
+     - 27,060, of them 756 spare
+     - 28,016
+     - 28,801, of them 456 spare
+   * - Die
+     - 1,469.76 × 933.66 um
+     - 1,469.76 × 933.66 um
+     - 3,019.68 × 2,457.00 um
+     - 3,019.68 × 2,457.00 um
+
+What was not run
+----------------
+
+This trial ran none of the other sign-off checks (bench, gate simulation, mutants, crossings, placement,
+grid, routing, antennas, power and drop, DRC, LVS, clocks, constraints, goals), nor the reset-from-X, BIST,
+flat timing and drop checks of ``make checks``, nor the hand-off. The drop and power with the spare cells are
+not measured. The scratch builds without spares and with the first cluster bound are not kept.
