@@ -1,5 +1,5 @@
-Release 2.0 trial: the held outline and spare cells
-===================================================
+Release 2.0: the stop fixes rebuilt, the held outline and spare cells
+=====================================================================
 
 Release 2.0 rebuilds both levels from RTL that carries the release 1.1 stop fixes, 231 more cells in the
 partition and 259 at the top. This run held both floorplans to release 1.0's outline and pins, added the
@@ -175,10 +175,49 @@ netlists.
      - 3,019.68 × 2,457.00 um
      - 3,019.68 × 2,457.00 um
 
-What was not run
-----------------
+What the trial did not run
+--------------------------
 
 This trial ran none of the other sign-off checks (bench, gate simulation, mutants, crossings, placement,
 grid, routing, antennas, power and drop, DRC, LVS, clocks, constraints, goals), nor the reset-from-X, BIST,
 flat timing and drop checks of ``make checks``, nor the hand-off. The drop and power with the spare cells are
 not measured. The scratch builds without spares and with the first cluster bound are not kept.
+
+Release build
+-------------
+
+The development build then ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit a58cd0d, which
+holds every input of the layout at its final content (later commits change the size table's spare row, the
+outline check and documents only). Its figures are in ``runs/signoff.csv`` and its excerpts in
+``runs/signoff/``.
+
+::
+
+PARTITION_VERDICT
+TOP_VERDICT
+
+RESULTS_TABLE
+
+Worst paths
+-----------
+
+The worst setup paths of the partition are the sample inputs against their 7.2 ns port budget, in both
+releases (1.0: ``smp_data[10]`` to ``u_detector.sample_data[10]``, +0.233 ns; 2.0: ``smp_data[2]`` to
+``u_detector.sample_data[2]``, +0.197 ns). The 36 ps come from the clock tree at the port registers, which the
+spare flops and the 60 um cluster bound rebuilt. The worst hold path moved from ``smp_first`` (+0.074 ns) to
+``cfg_wdata[10]`` into its port register (+0.064 ns), again an input budget against the tree's insertion at
+the port. TOP_PATHS
+
+Mutants and bench
+-----------------
+
+The partition's draw is the one of release 1.1's ECO run: 28 of 30 caught with the partition bench
+(93.3%, control 85.0%), and 25 of 30 (83.3%) by the main bench alone, below the release bar of 85%. The
+survivors are those of run r14 (14 and 25), answered by no new test in this run; ``signoff/pending`` holds
+the row. The bench runs took BENCH_TIMES, over the 40 s that sign-off asks for gate simulation and
+mutants; no run was shortened in this run.
+
+Not run
+-------
+
+NOT_RUN
