@@ -280,5 +280,26 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 28,801 placed top cells, 456 of them spare
+   * - r15 release 2.0, development build
+     - a58cd0d
+     - rfi_band
+     - GDS, SIGNOFF PASS (29 checks, with --record)
+     - +0.197 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - none
+     - 0
+     - 27,060 placed cells, 756 of them spare
+   * - r15 release 2.0, development build
+     - a58cd0d
+     - moraine
+     - GDS, SIGNOFF PASS (30 checks, with --record); make checks pass
+     - +0.689 (sign-off); flat +0.187
+     - 0
+     - +0.066 (sign-off); flat +0.014
+     - none
+     - 0
+     - 28,801 placed top cells, 456 of them spare
+
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.

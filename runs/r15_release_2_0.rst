@@ -193,10 +193,65 @@ outline check and documents only). Its figures are in ``runs/signoff.csv`` and i
 
 ::
 
-PARTITION_VERDICT
-TOP_VERDICT
+    SIGNOFF PASS rfi_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS moraine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    scan shift: PASS, 21 chains of moraine, lengths [733, 734, 733, 734, ..., 873, 873, 873, 873, 83]
+    bist: PASS, clean runs and 22 fault runs on moraine, rfi_band
+    flat timing: moraine func  slow setup wns    0.187 ns tns      0.000 ns unannotated 0
+    flat timing: moraine func  fast hold  wns    0.014 ns tns      0.000 ns unannotated 0
+    ir/em: drop of all levels 0.127% (1.53 mV) at 1.25 times peak, within the 2% limit
+    ir/em: PASS
 
-RESULTS_TABLE
+Lock passes here because the checkout lies beside the locked limits. The record check is not applicable in a
+run with ``--record``, so it is judged by the clean run. The whole command took 75 min 48 s at 8 threads,
+the layouts a few minutes of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rfi_band 1.0 (r10)
+     - rfi_band 2.0
+     - moraine 1.0 (r10)
+     - moraine 2.0
+   * - Setup, hold, sign-off (ns)
+     - +0.233, +0.074
+     - +0.197, +0.064
+     - +0.674, +0.066
+     - +0.689, +0.066
+   * - Synthesized cells; placed cells, spares included
+     - 21,230; 26,046
+     - 21,461; 27,060 (756 spare)
+     - 23,013; 28,016
+     - 23,272; 28,801 (456 spare)
+   * - Power on the workload, typical corner
+     - 32.4 mW
+     - 33.1 mW
+     - 154.8 mW
+     - 158.4 mW
+   * - Drop at 1.25 times peak
+     - 0.031%
+     - 0.028%
+     - 0.102%
+     - 0.099%
+   * - Worst wire, worst via (share of 70% of the DC limit)
+     - 21.6%, 4.3%
+     - 27.5%, 4.4%
+     - 30.6%, 20.8%
+     - 22.5%, 21.2%
+   * - Flat timing, setup and hold (ns)
+     - 
+     - 
+     - +0.484, +0.026
+     - +0.187, +0.014
+   * - Lines, branches (main bench)
+     - 99.2%, 99.3%
+     - 99.2%, 99.3%
+     - 99.3%, 96.8%
+     - 99.3%, 96.8%
+
+Unit rows of the cells are in ``runs/size_breakdown.csv``, with the spare cells in a row of their own.
+The routed pictures ``runs/rfi_band_routed.png`` and ``runs/moraine_routed.png`` are from this build.
 
 Worst paths
 -----------
@@ -206,7 +261,8 @@ releases (1.0: ``smp_data[10]`` to ``u_detector.sample_data[10]``, +0.233 ns; 2.
 ``u_detector.sample_data[2]``, +0.197 ns). The 36 ps come from the clock tree at the port registers, which the
 spare flops and the 60 um cluster bound rebuilt. The worst hold path moved from ``smp_first`` (+0.074 ns) to
 ``cfg_wdata[10]`` into its port register (+0.064 ns), again an input budget against the tree's insertion at
-the port. TOP_PATHS
+the port. The flat setup slack fell from +0.484 to +0.187 ns and flat hold from +0.026 to
++0.014 ns; the paths behind that move were not read in this run.
 
 Mutants and bench
 -----------------
@@ -214,10 +270,13 @@ Mutants and bench
 The partition's draw is the one of release 1.1's ECO run: 28 of 30 caught with the partition bench
 (93.3%, control 85.0%), and 25 of 30 (83.3%) by the main bench alone, below the release bar of 85%. The
 survivors are those of run r14 (14 and 25), answered by no new test in this run; ``signoff/pending`` holds
-the row. The bench runs took BENCH_TIMES, over the 40 s that sign-off asks for gate simulation and
+the row. The bench runs took 55 s at the partition and 46 s at the top, over the 40 s that sign-off asks for gate simulation and
 mutants; no run was shortened in this run.
 
 Not run
 -------
 
-NOT_RUN
+The clean run of ``make signoff THREADS=8`` without ``--record`` in a fresh clone beside the locked limits,
+``make release-checks``, ``make handoff`` and its read-back, the kit's extra DRC rules on the top, and CI on a
+clean clone were not run on release 2.0. No new bench case was added: the mutant survivors, the bench time and
+a core reset during a run at M = 1 stay open.
