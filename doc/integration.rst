@@ -11,7 +11,7 @@ Moraine-RFI interface document, and behaviour in the Moraine-RFI specification.
 Figures in this guide are those of release 1.0 and come from run r10, the release run of a clean clone of
 commit 55a8c4a, whose whole sign-off gives ``SIGNOFF PASS`` for the partition and for the top. Release 2.0
 keeps that die, core and pins. Its figures that depend on the new layout, such as timing, power, drop and
-chain lengths, will come from its build run, r15.
+chain lengths, come from the development build of run r15 (``runs/r15_release_2_0.rst``).
 
 Release 2.0
 -----------
@@ -36,16 +36,17 @@ The block looks the same from outside:
 
 * The die, the core and every pin position are those of release 1.0. Run r15's record compares the LEF
   outline, the pins and the top's ports with release 1.0. The grid script places the TopMetal2 straps and
-  the supply taps from the core and die sizes, and the tables of this guide will be written again from run
-  r15's layout.
+  the supply taps from the core and die sizes. ``make integration-tables`` on run r15's layout writes the
+  tables of this guide unchanged, and the hand-off's port budgets equal release 1.0's.
 * The ports of ``moraine`` and ``rfi_band`` are unchanged in the RTL since commit 55a8c4a.
 * The register map is unchanged. Since commit 55a8c4a the Moraine-RFI interface document has changed only the
   descriptions of M in ``TOP_INTEGRATION`` and of ``LATE_SLOTS``, which now state the behaviour above. Every
   address, field, reset value and access is as in release 1.0.
 * The constraints in ``constraints/`` are unchanged since commit 55a8c4a, and with them the port budgets.
   ``git log 55a8c4a.. -- constraints/`` lists no commit.
-* The scan chains keep their number and their pins. Their lengths will change, because the registers of the
-  fixes and the spare flops are stitched into them, and run r15 gives the new lengths.
+* The scan chains keep their number and their pins. Their lengths change, because the registers of the fixes
+  and the spare flops are stitched into them: 733 and 734 flops in each partition chain, 873 in each of the
+  top's four chains and 83 in its last (run r15).
 
 What you must replace:
 
@@ -68,7 +69,9 @@ What you must replace:
      - unchanged in ``constraints/``. The hand-off's files name the clock reference pins of the layout, so
        replace your copy only if they differ from release 1.0's.
 
-Release 2.0 is signed off once run r15 gives ``SIGNOFF PASS`` at both levels. Until then release 1.0 remains
+The development build of run r15 gives ``SIGNOFF PASS`` at both levels, and ``make checks`` and
+``make handoff`` pass on it. Release 2.0 is signed off once a clean run from an empty build folder repeats
+that and its release bars pass. Until then release 1.0 remains
 the signed-off release, with M kept from 16 to 1,024. Release 1.1 is replaced by release 2.0, and its views
 can be built only from an older checkout (commit 6062888, the ECO stages of run r14).
 
@@ -358,7 +361,7 @@ south-west corner.
 
 The tables in this guide that come from the layout are written by ``make integration-tables``, which reads
 ``$(BUILD)/moraine/final.def`` and the top's sign-off configuration. They were generated from the layout of
-run r10.
+run r10, and run r15's layout of release 2.0 gives the same tables.
 
 Power
 -----
