@@ -6,6 +6,7 @@ package moraine_model_pkg;
     localparam int ENTRIES = 128;
     localparam int RECORD_WORDS = 256;
     localparam int SPECTRUM = 128;
+    localparam int BACKLOG_LIMIT = 16;
 
     // Ring status codes
     localparam int STATUS_OK = 0;
@@ -196,6 +197,7 @@ package moraine_model_pkg;
         int band;
         int slot;
         bit complete;
+        longint end_cycle;
         longint s1[ENTRIES];
         longint s2[ENTRIES];
     endclass
@@ -259,6 +261,7 @@ package moraine_model_pkg;
         bit carry_final;
         bit final_carried;
         bit final_first;
+        longint now;
         longint s1[ENTRIES];
         longint s2[ENTRIES];
         slot_data slots[$];
@@ -287,6 +290,7 @@ package moraine_model_pkg;
             d.band = band;
             d.slot = slot;
             d.complete = slot_ok && spectra == m && position == SPECTRUM;
+            d.end_cycle = now;
             d.s1 = s1;
             d.s2 = s2;
             slots.push_back(d);
@@ -343,6 +347,7 @@ package moraine_model_pkg;
             int j;
             bit carried;
             if (finished) return;
+            now = cycle;
 
             // Apply a forced boundary carried from the cycle before
             carried = carry_pending;
@@ -383,6 +388,22 @@ package moraine_model_pkg;
             if (window_open && valid && first && !carried) boundary(1);
             if (finished) return;
             if (valid && in_slot) accumulate(first, data);
+        endfunction
+
+        // Slot numbers that the drain counts as tested by a cycle. The test pass of a slot begins delay cycles
+        // after the boundary that ends it and runs 128 cycles. Its last entries carry the next number when
+        // the next slot ends exactly 128 cycles after that boundary, and a next boundary within the pass cuts
+        // it short. Every earlier number counts when a pass begins.
+        function int numbers_tested(longint cycle, longint delay);
+            int counted = 0;
+            foreach (slots[n]) begin
+                longint pass_begin = slots[n].end_cycle + delay;
+                bit cut = n + 1 < slots.size() && slots[n + 1].end_cycle < slots[n].end_cycle + SPECTRUM;
+                bit carries = n + 1 < slots.size() && slots[n + 1].end_cycle == slots[n].end_cycle + SPECTRUM;
+                if (pass_begin <= cycle && slots[n].slot > counted) counted = slots[n].slot;
+                if (!cut && pass_begin + SPECTRUM <= cycle && slots[n].slot + 1 + int'(carries) > counted) counted = slots[n].slot + 1 + int'(carries);
+            end
+            return counted;
         endfunction
 
         static function longint sample_power(bit [15:0] data);
@@ -530,6 +551,18 @@ package moraine_model_pkg;
                 if (settings.band_enable[b] && !(early[b].finished && late[b].finished)) return 0;
             end
             return 1;
+        endfunction
+
+        // Tested slots that wait while a whole slot leaves, once the drain has fallen 16 behind at M = 1 with
+        // spectra back to back: a late slot that starts with 16 or more waiting is short, so a whole one
+        // starts each time exactly 15 wait, itself among them
+        function int whole_slot_backlog();
+            return BACKLOG_LIMIT - 2;
+        endfunction
+
+        // Most tested slots that can wait in a band, from the stop bound of the specification
+        function int backlog_bound();
+            return BACKLOG_LIMIT + 1 + (1024 + int'(period) - 1) / int'(period);
         endfunction
 
         function int slot_now(longint cycle);
