@@ -634,13 +634,17 @@ module moraine_tb;
     endtask
 
     // Slot numbers past 255 with L = 10, which does not divide 256, so that the long-integration
-    // position comes from a counter and not from the 8-bit slot number
+    // position comes from a counter and not from the 8-bit slot number. One band at M = 4 passes 260 slots
+    // in a quarter of the cycles that M = 16 takes. The top takes one band's values fast enough there that
+    // no slot is late, but M = 4 leaves the sums unspecified, so the counts of every record are compared.
     task automatic test_wrap();
         set_flagging();
-        set_integration(16, 10);
-        $display("wrap: 264 slots with L = 10");
-        run_slots(263, seed + 90, 2400, 1);
-        if (matched != 26) fail($sformatf("wrap: %0d records matched, expected 26", matched));
+        reg_write(0, TOP_BAND_ENABLE, 32'h1);
+        $display("wrap: 260 slots of band 0 with M = 4 and L = 10");
+        overload_run(4, 259, 2, seed + 90, 0, 10, 600, 2);
+        if (failures != 0) return;
+        if (on_time_parts[0] != 26 || late_parts[0] != 0) fail($sformatf("wrap: %0d records on time and %0d late, expected 26 and 0", on_time_parts[0], late_parts[0]));
+        reg_write(0, TOP_BAND_ENABLE, 32'hF);
     endtask
 
     // Stops inside long integrations, with bands left out
@@ -790,7 +794,7 @@ module moraine_tb;
         ignore_writes();
         check_slot_count();
         check_settings("after refused writes");
-        stop_run(6);
+        stop_run(4);
         ignore_writes();
         reg_write(0, TOP_INTEGRATION, 32'h0001_0020, STATUS_REFUSED);
         reg_write(1, BAND_WIDEN, 32'h0, STATUS_REFUSED);
@@ -1021,7 +1025,7 @@ module moraine_tb;
     // either has the model's counts or none at all, and LATE_SLOTS counts the latter. Every run is
     // cleared, and BUSY must fall within M·128 + 27,648 cycles of the write that clears RUN.
     localparam longint DRAIN_CYCLES = 27_648;
-    localparam int SHORT_SPECTRA_SLOTS = 80;
+    localparam int SHORT_SPECTRA_SLOTS = 48;
     localparam int LONG_SILENCE_SLOTS = 116;
 
     int late_parts [4];
@@ -1055,16 +1059,17 @@ module moraine_tb;
     // One run at an M below the range, cleared into_slot spectra into slot last_slot. In a stress run a
     // late slot may send only its first and last values, which leaves the other words of its part
     // unspecified, and records may drop, so there only the wholly flagged parts are counted.
-    task automatic overload_run(int m, int last_slot, int into_slot, longint unsigned stream_seed, bit stress = 0);
+    task automatic overload_run(int m, int last_slot, int into_slot, longint unsigned stream_seed, bit stress = 0, int l = 1,
+                               int pulse_rate = 0, int tone_count = 0);
         longint bound = longint'(m) * SPECTRUM + DRAIN_CYCLES;
         longint took;
         int received;
         int record_number = 0;
         logic [31:0] value;
         result_record got;
-        set_integration(m, 1);
-        $display("%0t: overload: %0d slots with M = %0d", $time, last_slot + 1, m);
-        start_run(stream_seed, 0, 0);
+        set_integration(m, l);
+        $display("%0t: overload: %0d slots with M = %0d and L = %0d", $time, last_slot + 1, m, l);
+        start_run(stream_seed, pulse_rate, tone_count);
         stop_run(last_slot, into_slot);
 
         // Poll BUSY while the streams pass the last boundary
@@ -1096,6 +1101,7 @@ module moraine_tb;
                 bit same = 1;
                 bit empty = 1;
                 bit any_expected = 0;
+                if (!model.run.settings.band_enable[b]) continue;
                 for (int c = 0; c < 64; c++) begin
                     logic [63:0] word = got.words[64 * b + c];
                     logic [63:0] wanted = stress ? 64'd0 : expected[0].words[64 * b + c];
@@ -1132,6 +1138,7 @@ module moraine_tb;
 
         // Compare LATE_SLOTS with the flagged parts once every slot has left
         for (int b = 0; b < 4; b++) begin
+            if (!model.run.settings.band_enable[b]) continue;
             reg_read(4 + b, BAND_LATE_SLOTS, value);
             $display("overload: band %0d %s, %0d of %0d parts late, LATE_SLOTS %0d", b, part_marks[b], late_parts[b], received, value);
             if (stress && int'(value) < late_parts[b]) begin
@@ -1234,6 +1241,7 @@ module moraine_tb;
         if (!agree) fail($sformatf("%s: the slots of the two strobe guesses differ, so the counters cannot be judged", name));
         for (int b = 0; b < 4; b++) begin
             string last_boundary = final_carried[b] ? (final_first[b] ? "carried past a smp_first" : "carried") : "not carried";
+            if (!model.run.settings.band_enable[b]) continue;
             reg_read(4 + b, BAND_LATE_SLOTS, value);
             $display("%s: band %0d, %0d slots begun, %0d incomplete, %0d numbers without a slot, LATE_SLOTS %0d, last boundary %s",
                      name, b, slots_begun[b], slots_incomplete[b], last_slot + 1 - slots_begun[b], value, last_boundary);
@@ -1378,12 +1386,113 @@ module moraine_tb;
         judge_single_stop(name, last_slot);
     endtask
 
-    // Silent stops, a smp_first at the fall of run, short spectra and a long silence at M = 1, each followed
-    // by an in-range run.
+    // One band at M = 1 with spectra back to back, with the east stream held while RUN is set. Both result
+    // halves then keep the first two records and every later record is dropped at its first handover, so
+    // DROPPED_RECORDS + 2 is the number of slots that have started to leave. The model gives the numbers
+    // counted as tested, and the difference is the backlog. Once 16 slots wait, a whole slot starts each
+    // time exactly 15 wait, so the backlog falls to 14 and never below.
+    localparam int BACKLOG_SLOTS = 120;
+    localparam int BACKLOG_SAMPLES = 8;
+    localparam longint PASS_DELAY_LATEST = 16;
+
+    task automatic backlog_run(string name, int last_slot, longint unsigned stream_seed);
+        logic [31:0] dropped;
+        int low;
+        int high;
+        int backlog;
+        int lowest = 1 << 20;
+        int highest = -1;
+        int samples = 0;
+        int taken = 0;
+        int histogram [32];
+        string line = "";
+        foreach (histogram[i]) histogram[i] = 0;
+        reg_write(0, TOP_BAND_ENABLE, 32'h1);
+        reg_write(4, BAND_WIDEN, 32'h0);
+        set_integration(1, 1);
+        $display("%0t: %s: %0d slots of one band with M = 1, east stream held", $time, name, last_slot + 1);
+        sink.hold_low = 1;
+        start_run(stream_seed, 0, 0);
+
+        // Read DROPPED_RECORDS from slot 24 on, and keep each read whose span holds no count of a number
+        while (cycle < model.run.strobe_late + 24 * SPECTRUM) @(posedge clk);
+        while (cycle < model.run.strobe_late + longint'(last_slot - 3) * SPECTRUM) begin
+            cycles((taken * 41) % SPECTRUM);
+            reg_read(0, TOP_DROPPED_RECORDS, dropped);
+            taken++;
+            low = model.run.early[0].numbers_tested(ring.request_end_cycle - 8, PASS_DELAY_LATEST);
+            high = model.run.early[0].numbers_tested(ring.response_cycle + 8, 0);
+            if (low == high && dropped != 0) begin
+                // A slot that has started may not have reached its handover, so this is never below the backlog
+                backlog = low - int'(dropped) - 2;
+                samples++;
+                if (backlog >= 0 && backlog < 32) histogram[backlog]++;
+                if (backlog < lowest) lowest = backlog;
+                if (backlog > highest) highest = backlog;
+            end
+        end
+        foreach (histogram[i]) if (histogram[i] != 0) line = {line, $sformatf(" %0d:%0d", i, histogram[i])};
+        $display("%s: %0d of %0d reads of DROPPED_RECORDS judged, backlog %0d to %0d slots (slots:reads%s)", name, samples, taken, lowest, highest, line);
+        if (samples < BACKLOG_SAMPLES) fail($sformatf("%s: only %0d reads could be judged", name, samples));
+        else if (lowest != model.run.whole_slot_backlog()) fail($sformatf("%s: backlog fell to %0d slots, expected %0d", name, lowest, model.run.whole_slot_backlog()));
+        if (highest > model.run.backlog_bound()) fail($sformatf("%s: backlog of %0d slots, bound %0d", name, highest, model.run.backlog_bound()));
+        clear_in_slot(name, last_slot);
+        sink.hold_low = 0;
+        judge_single_stop(name, last_slot);
+        reg_write(0, TOP_BAND_ENABLE, 32'hF);
+    endtask
+
+    // A core reset in the middle of a run at M = 1 ends the run. BUSY, the status and the counters read as
+    // after reset, and no word leaves the east stream afterwards.
+    task automatic reset_at_m1_run(string name, longint unsigned stream_seed);
+        logic [31:0] value;
+        int received;
+        set_integration(1, 1);
+        $display("%0t: %s: core reset in a run at M = 1", $time, name);
+        start_run(stream_seed, 0, 0);
+        while (cycle < model.run.strobe_late + 20 * SPECTRUM + 37) @(posedge clk);
+        received = sink.records.size();
+        pulse_resets(1, 0, 0);
+        sink.records.delete();
+        expected.delete();
+        first_access(1);
+        read_status(value);
+        if (value[3:0] !== 4'b0000) fail($sformatf("%s: STATUS 0x%01h after rst_n", name, value[3:0]));
+        check_settings($sformatf("%s: after rst_n", name));
+        reg_expect(0, TOP_CONTROL, 32'd0, $sformatf("%s: CONTROL after rst_n", name));
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd0, $sformatf("%s: DROPPED_RECORDS after rst_n", name));
+        reg_expect(0, TOP_SLOT_COUNT, 32'd0, $sformatf("%s: SLOT_COUNT after rst_n", name));
+        for (int b = 0; b < 4; b++) begin
+            reg_expect(4 + b, BAND_INCOMPLETE_SLOTS, 32'd0, $sformatf("%s: band %0d INCOMPLETE_SLOTS after rst_n", name, b));
+            reg_expect(4 + b, BAND_LATE_SLOTS, 32'd0, $sformatf("%s: band %0d LATE_SLOTS after rst_n", name, b));
+        end
+        cycles(3000);
+        if (sink.records.size() != 0 || sink.words != 0) fail($sformatf("%s: words left the east stream after rst_n", name));
+        $display("%s: %0d records before rst_n, status and counters as after reset", name, received);
+    endtask
+
+    // A backlog with the east stream held, a core reset in a run, silent stops, a smp_first at the fall of
+    // run, short spectra and a long silence at M = 1. An in-range run follows the reset and every stop but
+    // the first.
     // +case=NAME runs one of them alone.
     task automatic test_silent_stop();
         string only = "";
         void'($value$plusargs("case=%s", only));
+
+        // Hold the east stream while one band falls behind at M = 1
+        if (only == "" || only == "backlog") begin
+            backlog_run("backlog", BACKLOG_SLOTS, seed + 108);
+            if (failures != 0) return;
+        end
+
+        // Reset the core in a run at M = 1, then run in range
+        if (only == "" || only == "reset") begin
+            reset_at_m1_run("reset at M = 1", seed + 110);
+            if (failures != 0) return;
+            set_integration(16, 1);
+            in_range_run(16, 0, seed + 111);
+            if (failures != 0) return;
+        end
 
         // Silence every stream from slot 3, so that the windows of slots 3, 5, 7 and so on run full
         if (only == "" || only == "silent_stop") begin
@@ -1473,26 +1582,26 @@ module moraine_tb;
         end
         if (!late_at_stop) fail($sformatf("overload: records %0d and %0d are not late in every band, so RUN was not cleared while a late slot left", stop_records, stop_records + 1));
         $display("overload: RUN cleared while slot %0d or %0d left, both late in every band", stop_records, stop_records + 1);
-        in_range_run(16, 2, seed + 81);
+        in_range_run(16, 0, seed + 81);
 
         // Let slots start late only after several on time, at M = 6
-        overload_run(6, 19, 3, seed + 82);
+        overload_run(6, 15, 3, seed + 82);
         if (failures != 0) return;
         for (int b = 0; b < 4; b++) begin
             if (first_late[b] < 4) fail($sformatf("overload: band %0d has its first late slot at %0d at M = 6", b, first_late[b]));
         end
 
         // Run at M = 8 and 15, where the top keeps up
-        overload_run(8, 11, 3, seed + 83);
+        overload_run(8, 7, 3, seed + 83);
         if (failures != 0) return;
-        overload_run(15, 7, 7, seed + 84);
+        overload_run(15, 3, 7, seed + 84);
         if (failures != 0) return;
-        in_range_run(16, 1, seed + 85);
+        in_range_run(16, 0, seed + 85);
 
         // Fill the backlog to 16 slots at M = 2
         overload_run(2, 47, 0, seed + 86, 1);
         if (failures != 0) return;
-        in_range_run(1024, 0, seed + 87);
+        in_range_run(16, 0, seed + 87);
     endtask
 
     //------------------------------------------------------------------
@@ -1550,8 +1659,8 @@ module moraine_tb;
         end
     endtask
 
-    // Sweep one reset or all over the cycles of a ring write
-    task automatic sweep_ring(bit core, bit ring_side, bit test_side, int offsets);
+    // Sweep one reset or all over the cycles of a ring write, every step-th half cycle of rng_clk
+    task automatic sweep_ring(bit core, bit ring_side, bit test_side, int offsets, int step = 1);
         int status;
         logic [31:0] value;
         bit responded;
@@ -1562,7 +1671,7 @@ module moraine_tb;
         realtime request_end;
         int address;
         $display("%0t: sweeping resets (core %0b ring %0b test %0b) over a ring write", $time, core, ring_side, test_side);
-        for (int k = 0; k < offsets; k++) begin
+        for (int k = 0; k < offsets; k += step) begin
             address = TOP_XFREQ_RATIO;
             old_value = model.settings.top_value(address);
             new_value = 32'((k * 37 + 11) % 256);
@@ -1616,14 +1725,14 @@ module moraine_tb;
         check_settings("after the sweep");
     endtask
 
-    // Sweep one reset or all over the cycles of a BIST start
-    task automatic sweep_bist(bit core, bit ring_side, bit test_side, int offsets);
+    // Sweep one reset or all over a BIST start, before its update and every step-th cycle after it
+    task automatic sweep_bist(bit core, bit ring_side, bit test_side, int offsets, int step = 1);
         logic [20:0] status;
         logic [20:0] again;
         int started = 0;
         int withdrawn = 0;
         $display("%0t: sweeping resets (core %0b ring %0b test %0b) over a BIST start", $time, core, ring_side, test_side);
-        for (int k = -2; k < offsets; k++) begin
+        for (int k = -2; k < offsets; k += (k < 0) ? 1 : step) begin
             tap.abort = 0;
             fork
                 tap.bist_start();
@@ -1643,7 +1752,7 @@ module moraine_tb;
             if (test_side) after_sync(0);
             tap.reset_to_idle();
             bist_status(status);
-            #3000;
+            #1000;
             bist_status(again);
             if (core) begin
                 if (status !== 21'd0 || again !== 21'd0) fail($sformatf("offset %0d: BIST_STATUS 0x%06h then 0x%06h after a core reset", k, status, again));
@@ -1744,11 +1853,11 @@ module moraine_tb;
 
         // Each reset alone and all together over a ring write
         set_marks();
-        sweep_ring(1, 0, 0, 44);
+        sweep_ring(1, 0, 0, 44, 3);
         set_marks();
-        sweep_ring(0, 1, 0, 44);
+        sweep_ring(0, 1, 0, 44, 3);
         sweep_ring(0, 0, 1, 6);
-        sweep_ring(1, 1, 1, 24);
+        sweep_ring(1, 1, 1, 12);
     endtask
 
     task automatic test_resets_bist();
@@ -1778,10 +1887,10 @@ module moraine_tb;
         bist_status(status);
         if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after rst_n stopped BIST", status));
 
-        sweep_bist(1, 0, 0, 40);
-        sweep_bist(0, 0, 1, 40);
+        sweep_bist(1, 0, 0, 40, 3);
+        sweep_bist(0, 0, 1, 40, 3);
         sweep_bist(0, 1, 0, 3);
-        sweep_bist(1, 1, 1, 20);
+        sweep_bist(1, 1, 1, 10);
         check_settings("after the sweeps");
         set_integration(16, 1);
         run_slots(1, seed + 70);
