@@ -72,7 +72,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=overload,silent_stop +sram_fault=0 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=backpressure",
-      "+test=wrap +max_ns=9000000"
+      "+test=wrap"
     ],
     "timescale": "1ns/1ps"
   },
