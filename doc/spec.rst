@@ -204,6 +204,17 @@ and at the latest when the test pass of a slot that begins within three strobes 
 silent stream at M = 1 can take. Up to three more numbers than strobes can therefore count while a whole slot
 leaves, and at most 17 + ⌈1,024 / (M · 128)⌉ tested slots wait, 25 at M = 1.
 
+At M = 1 with spectra back to back, a partition falls behind even when its band is the only one enabled,
+because the top takes a value from a band at most every other cycle, so a whole slot takes more than twice
+the 128 cycles between strobes. Once 16 tested slots wait, the late slots that start are short until 15
+wait, and a whole slot starts each time exactly 15 wait, itself among them. From then until ``RUN`` is
+cleared, 14 tested slots wait at the start of every whole slot and never fewer.
+
+If you hold the east stream (``res_ready`` low) from the rise of ``RUN``, both result halves keep the first
+two records of the run, and every later record is dropped at its first handover while ``RUN`` is set. With
+L = 1, ``DROPPED_RECORDS`` + 2 is then the number of slots whose first value has been handed over to the
+result buffer.
+
 With ``res_ready`` held high, ``BUSY`` falls within M · 128 + 27,648 cycles of the write that clears ``RUN``,
 for M from 1 to 2,047 (M = 0 gives slots of 2,048 spectra and counts as 2,048 here). The bound is a sum of
 upper estimates. The partitions' ``run`` falls within M · 128 + 2 cycles of the write, and the last slot ends
