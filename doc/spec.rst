@@ -205,8 +205,8 @@ silent stream at M = 1 can take. Up to three more numbers than strobes can there
 leaves, and at most 17 + ⌈1,024 / (M · 128)⌉ tested slots wait, 25 at M = 1.
 
 At M = 1 with spectra back to back, a partition falls behind even when its band is the only one enabled,
-because the top takes a value from a band at most every other cycle, so a whole slot takes more than twice
-the 128 cycles between strobes. Once 16 tested slots wait, the late slots that start are short until 15
+because the top takes a value from a band at most every other cycle, so a whole slot takes far longer to
+leave than the 128 cycles between strobes. Once 16 tested slots wait, the late slots that start are short until 15
 wait, and a whole slot starts each time exactly 15 wait, itself among them. From then until ``RUN`` is
 cleared, 14 tested slots wait at the start of every whole slot and never fewer.
 
