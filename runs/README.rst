@@ -300,6 +300,15 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 28,801 placed top cells, 456 of them spare
-
+   * - r15 release 2.0, clean run
+     - 1cc043c
+     - rfi_band, moraine
+     - GDS, SIGNOFF PASS (30 and 31 checks, lock and record); make checks pass
+     - +0.197, +0.689 (sign-off)
+     - 0
+     - +0.064, +0.066 (sign-off)
+     - none
+     - 0
+     - figures as the development build
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
