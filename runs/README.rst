@@ -310,5 +310,15 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - figures as the development build
+   * - r15 release 2.0, release checks
+     - fc7b43f on the clean build of 1cc043c
+     - rfi_band, moraine
+     - SIGNOFF PASS at the release bars (30 and 31 checks); mutants 86.7% at both levels
+     - +0.197, +0.689 (sign-off)
+     - 0
+     - +0.064, +0.066 (sign-off)
+     - none
+     - 0
+     - figures as the development build
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.

@@ -283,8 +283,30 @@ releases (1.0: ``smp_data[10]`` to ``u_detector.sample_data[10]``, +0.233 ns; 2.
 ``u_detector.sample_data[2]``, +0.197 ns). The 36 ps come from the clock tree at the port registers, which the
 spare flops and the 60 um cluster bound rebuilt. The worst hold path moved from ``smp_first`` (+0.074 ns) to
 ``cfg_wdata[10]`` into its port register (+0.064 ns), again an input budget against the tree's insertion at
-the port. The flat setup slack fell from +0.484 to +0.187 ns and flat hold from +0.026 to
-+0.014 ns; the paths behind that move were not read in this run.
+the port.
+
+Flat timing fell from +0.484 to +0.187 ns of setup. To find why, the flat check's script ran again on release
+1.0's layouts (the build of commit 55a8c4a above, with parasitics from its own sign-off slack run), function
+mode at the slow and fast corners, and the same register path of the partition was reported on both
+releases' sign-off layouts and parasitics in a scratch timing session::
+
+    release 1.0, flat:   u_datapath.g_lane[2].u_lane.window_exist[0] to .sum_neighbours[27]   +0.484 ns
+                         u_band1/u_tester.s1_square[41] to low_partial[3][27]                 +0.486 ns
+    release 2.0, flat:   u_band0/u_tester.s1_square[41] to high_partial[3][27]                +0.187 ns
+    partition alone, s1_square[41] to high_partial[3][27]:  1.0 +1.104 ns, 2.0 +0.522 ns
+
+The worst flat path of release 2.0 is the tester's kurtosis product (a 29 × 13 multiply of ``kurtosis_high``
+by a slice of ``s1_square``), which sat 2 ps behind the top's lane path in release 1.0. The tester's RTL is the
+same in both releases, but synthesis mapped the changed partition afresh. In 2.0 the product's first stages
+drive fanouts of 4, 5 and 7 from size-1 cells (``xor2_1``, ``nand2b_1``, ``inv_1``) with slews of 0.29 to
+0.34 ns, where 1.0 had split the same nets with an inverter and a buffer from timing repair. The data path
+grew from 6.85 to 7.46 ns in the partition alone. Repair works only on paths inside its margin, and this one
+ended at +0.168 ns in the layout's own extraction, so it was left as mapped. Flat timing then adds the top's
+clock path, which puts 0.35 ns between launch and capture against 0.23 ns in the partition alone. The
+partition's views are written one corner a session (``flow/rfi_band/routed_views.tcl``), and the views of
+this build hold each corner's own delays (median clock to output 2.55 ns slow, 1.61 ns typical, 1.09 ns
+fast). Hold moved from +0.026 to +0.014 ns, on the result stream's outputs in both releases (``res_data[46]``
+in 1.0, ``res_data[62]`` in 2.0).
 
 Mutants and bench
 -----------------
@@ -324,11 +346,14 @@ were shortened so that both lists run under 40 s.
      - 100%, 100%
      - 46 s, 32.4 s alone and 29.0 s in the combined run
 
-The margin is one mutant over the bar at each level. Survivors that stay, each by reading the RTL and
-unproved: 25 (rows D numbers ahead in ``passed_ahead`` matter only once the slot is late anyway), 97 (tile V
-enabled in test mode, while every other macro is held off), 98 (``sample_count`` not reset, which differs
-only before the first ``smp_first``, in a slot flagged whole) and 106 (samples outside slots land in a bank
-that the next slot rewrites); at the top 0, 9, 13 and 27 as in run r08.
+The margin is one mutant over the bar at each level. A whole run lists only the mutants that escape both
+benches: 25 of the draw and 97, 98 and 106 of the control set. Each stays by reading the RTL, unproved: 25
+(rows D numbers ahead in ``passed_ahead`` matter only once the slot is late anyway), 97 (tile V enabled in
+test mode, while every other macro is held off), 98 (``sample_count`` not reset, which differs only before the
+first ``smp_first``, in a slot flagged whole) and 106 (samples outside slots land in a bank that the next slot
+rewrites). The release run below lists what the main bench alone misses, which adds 3, 9 and 17 of the draw
+and 91 and 104 of the control set, all caught by the partition's own bench. At the top, 0, 9, 13 and 27
+survive as in run r08.
 
 The shorter bench is weaker in places: the wrap test runs one band at M = 4 and compares record counts
 only, no run reaches M = 1,024 any more (the stress run ends at M = 16), the reset sweeps take every third
@@ -337,10 +362,81 @@ the backlog case needs at least one read while exactly 14 slots wait (4 of 42 re
 change in the bench's timing could fail it on a correct design. Gate simulation has not yet run the changed
 bench, and no release run has judged it.
 
+Release checks
+--------------
+
+The clean clone was brought to commit fc7b43f, which adds the bench of 34287b1, the model and documents to
+commit 1cc043c and changes no input of either layout, so every stage of the clean build stood. ``make
+release-checks THREADS=8`` then ran both levels at the release bars on that build (53 min, the machine
+otherwise idle but for scratch timing sessions of two threads). Its excerpts are
+``runs/signoff/rfi_band_release.txt`` and ``runs/signoff/moraine_release.txt``::
+
+    PASS  gatesim      24 of 24 items passed, 1195 s
+    PASS  mutants      2 of 2 items passed, 1567 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rfi_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  gatesim      24 of 24 items passed, 1142 s
+    PASS  mutants      2 of 2 items passed, 1581 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS moraine: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main bench alone, all (bar 85%)
+     - Control (bar 70%)
+     - Survivors of the main bench
+   * - rfi_band
+     - 26 of 30 (86.7%)
+     - 15 of 20 (75.0%)
+     - 3, 9, 17, 25; control 91, 97, 98, 104, 106
+   * - moraine
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+     - 0, 9, 13, 27
+
+This is a whole run of both levels with the changed bench, so the bench, gate simulation of the final
+netlists, mutants and record checks all judged it, and lock and record passed again. The bench check gave no
+note on the runs' length, which the clean run's did at 52 s and 58 s. The partition's pending row for the
+release bar is closed.
+
+Extra DRC rules on the top
+--------------------------
+
+``make drc-extra-moraine THREADS=12`` then ran the kit's extra rules on the top's GDS of the clean build,
+with the machine otherwise idle (``runs/signoff/moraine_extra_drc_r15.txt``)::
+
+    PASS  drc          3 of 3 items passed, 3011 s
+            note: black boxes, not checked inside: rfi_band (passed in build/signoff/rfi_band/report.json)
+            note: density was not checked
+
+The run took 50 min 11 s, most of it in one single-threaded deck. The top's run reads the partitions as
+black boxes. Inside the partition, the clean run's sign-off ran the kit's rules with the extra decks (862
+rules) and passed; the partition's release run leaves the extra decks out, as a release does above 10,000
+cells.
+
+CI
+--
+
+The landing CI of commit fc7b43f took 2,737 s, most of it in the two levels' sign-off steps one after the
+other. Commit 4a4aab4 runs those two steps side by side, each with 5 simulation jobs, beside a third lane of
+the self-tests and layout steps at 4 pinned threads. ``.ci/run`` in a fresh clone of that commit with an
+empty HOME, alone on the machine::
+
+    ci: 15 cores, 4 threads for layout, 5 simulation jobs for each level
+    == layout: floorplan-bad-case passed in 1 s
+    PASS  mutants      2 of 2 items passed, 938 s
+    PASS  mutants      2 of 2 items passed, 1139 s
+    ci: 11 passed, 0 failed in 1142 s
+
+The layout lane ends within 4 minutes, and the partition's mutants set the time. With both levels simulating
+at once, the top's bench runs took 43 s in sign-off's note, over the 40 s that it suggests.
+
 Not run
 -------
 
-``make release-checks`` and the kit's extra DRC rules on the top were not run on release 2.0. ``make
-handoff`` ran on the development build only (40 checks passed), and CI was timed only beside other runs. The
-bench changed after the build (34287b1) has not been through a whole sign-off, gate simulation or a release
-run.
+``make handoff`` ran on the development build only (40 checks passed). That build's final DEFs and netlists
+are byte-identical to the clean build's, and its GDS files equal them record by record apart from the
+library and structure dates (a scratch comparison of both levels). The release run's bench time is not given by sign-off below 40 s, so the lists' own time
+in that run is not known. Density rules and metal fill are not checked at either level.
