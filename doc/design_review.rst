@@ -336,7 +336,9 @@ check that must show it. Run r15 is the build run of release 2.0.
      - blocks the release
      - Survivor 25 and the survivors of release 1.0 get a bench check where a run can reach them, and the
        mutants run at the release bars before the full build.
-     - ``signoff run --only mutants --release`` at both levels, and ``make release-checks`` in run r15
+     - ``make release-checks`` in run r15 (86.7% at both levels). Sign-off refuses ``--release`` with
+       ``--only``, so the earlier mutant runs of the changed bench, made after the build and not before it, read
+       the main bench's figure from runs without ``--release``
    * - S7
      - Spare cells can fail the structure check (constant outputs), equivalence or the RTL check (registers
        without a match) or coverage, and a full build finds that only at its end.

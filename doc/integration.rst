@@ -69,11 +69,10 @@ What you must replace:
      - unchanged in ``constraints/``. The hand-off's files name the clock reference pins of the layout, so
        replace your copy only if they differ from release 1.0's.
 
-The development build of run r15 gives ``SIGNOFF PASS`` at both levels, and ``make checks`` and
-``make handoff`` pass on it. Release 2.0 is signed off once a clean run from an empty build folder repeats
-that and its release bars pass. Until then release 1.0 remains
-the signed-off release, with M kept from 16 to 1,024. Release 1.1 is replaced by release 2.0, and its views
-can be built only from an older checkout (commit 6062888, the ECO stages of run r14).
+Release 2.0 is signed off. A clean clone with an empty build folder gives ``SIGNOFF PASS`` at both levels,
+``make checks`` passes on it, both levels pass the release bars (``make release-checks``), and ``make handoff``
+passes its read-back (run r15). Release 1.1 is replaced by release 2.0, and its views can be built only from
+an older checkout (commit 6062888, the ECO stages of run r14).
 
 Outline and orientation
 -----------------------
@@ -798,8 +797,9 @@ Estimates and open items
 ------------------------
 
 * The top's sign-off reads the partitions through their timing views. Flat timing across the hierarchy on
-  the layouts of run r10 gives +0.484 ns of setup and +0.026 ns of hold slack in every mode; the hold margin
-  is on the result stream's outputs.
+  the layouts of run r15 gives +0.187 ns of setup and +0.014 ns of hold slack in every mode (release 1.0:
+  +0.484 and +0.026 ns). The setup margin is in the partition's tester, on its kurtosis product, and the hold
+  margin is on the result stream's outputs.
 * The top's timing views are for function mode. They leave out the bounds between clocks, which the model
   cannot hold, so they can be tighter than the layout on those paths.
 * The power figures are at the typical corner on the workload, and the drop scales them by 1.25.
