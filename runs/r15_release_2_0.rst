@@ -433,10 +433,17 @@ empty HOME, alone on the machine::
 The layout lane ends within 4 minutes, and the partition's mutants set the time. With both levels simulating
 at once, the top's bench runs took 43 s in sign-off's note, over the 40 s that it suggests.
 
+Hand-off on the clean build
+---------------------------
+
+``make handoff THREADS=4`` in the clean clone at commit 1f60e2e passed its read-back, 40 passed and 0 failed
+in 7 min 48 s. Its summary, port budgets and grid report lines equal those of the development build in
+``runs/handoff/``.
+
 Not run
 -------
 
-``make handoff`` ran on the development build only (40 checks passed). That build's final DEFs and netlists
-are byte-identical to the clean build's, and its GDS files equal them record by record apart from the
-library and structure dates (a scratch comparison of both levels). The release run's bench time is not given by sign-off below 40 s, so the lists' own time
+The development build's final DEFs and netlists are byte-identical to the clean build's, and its GDS files
+equal them record by record apart from the library and structure dates (a scratch comparison of both
+levels). The release run's bench time is not given by sign-off below 40 s, so the lists' own time
 in that run is not known. Density rules and metal fill are not checked at either level.
