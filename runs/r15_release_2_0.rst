@@ -396,6 +396,26 @@ otherwise idle but for scratch timing sessions of two threads). Its excerpts are
      - 20 of 20 (100%)
      - 0, 9, 13, 27
 
+The partition's main-bench survivors 3, 9, 17, 91 and 104 are caught by the partition's own bench, so they
+were read once more for a case on the main bench, which drives the partition only through the top. None was
+found that the specification supports, and the bench is unchanged:
+
+* 3 (the start clears ``fail`` in the wrong state): the top clears its own FAIL bits when it takes a start and
+  loads the partitions' bits only at the end, and it starts only an idle partition.
+* 9 (``bist_start_port`` not reset): the top's start to the partitions is reset by the same ``rst_n``, so the
+  register takes a 0 on the first clock inside the reset. A probe that reset the core one cycle at a time
+  around the start, then ran, passed on the design and on a copy of the mutant alike.
+* 17 (a row of the flagger always valid): the stale row matters only if fused flags for a slot arrive before
+  the band has reported it, and the top's fusion waits for every enabled band's report.
+* 104 (``capture_channels`` stuck at 1): it shows only if WIDEN changes while a slot is read out, and the top
+  refuses setting writes while ``BUSY``.
+* 91 (``tile_h_enable``): it shows only when a read-out starts from an empty queue during a test pass. From
+  M = 16 a read-out starts within about 410 cycles of the pass's end and the next pass is at least 1,920
+  cycles later. A probe at M = 2 with bands 1 to 3 starting 60 cycles late showed it, but the design itself
+  differs from the model there, where the specification leaves the sums open.
+
+These readings rest on the RTL and on probe runs outside the repository, not on a proof.
+
 This is a whole run of both levels with the changed bench, so the bench, gate simulation of the final
 netlists, mutants and record checks all judged it, and lock and record passed again. The bench check gave no
 note on the runs' length, which the clean run's did at 52 s and 58 s. The partition's pending row for the
