@@ -237,3 +237,13 @@ drc-extra-moraine:
 	$(SIGNOFF) run $(BUILD)/moraine-extra-drc.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(SIGNOFF_OUT)/moraine-extra-drc
 
 .PHONY: release-checks drc-extra-moraine
+
+# Sum the workload power of each level by unit and class
+# Reads the per-instance table and the routed netlist of the sign-off runs under SIGNOFF_OUT.
+power-breakdown:
+	for level in rfi_band moraine; do \
+	    $(PYTHON) scripts/power_breakdown.py --level $$level --table $(SIGNOFF_OUT)/$$level/power/instances.tsv \
+	        --netlist $(SIGNOFF_OUT)/$$level/layout/final.v --csv $(SIGNOFF_OUT)/$$level/power_breakdown.csv || exit 1; \
+	done
+
+.PHONY: power-breakdown
