@@ -155,3 +155,9 @@ reason = "in test mode the raw resets bypass the synchronizers so that the teste
 # above 10,000 cells too.
 [decks]
 extra_rules = false
+
+# Power on the peak-load workload at the typical corner, four partitions included, release 2.1's recovery
+# target
+[[goal]]
+figure = "power_mw"
+max = 139.0

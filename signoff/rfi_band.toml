@@ -154,3 +154,8 @@ reason = "no partition register is wider than 26 bits; the bus is the ring's 32-
 top = "rfi_band_tb"
 files = ["tb/rfi_band_tb.sv"]
 plusargs = ["+test=late", "+test=rerun", "+test=bist", "+test=bist +sram_fault=0", "+test=bist +sram_fault=1", "+test=bist +sram_fault=2", "+test=bist +sram_fault=3"]
+
+# Power on the peak-load workload at the typical corner, release 2.1's recovery target
+[[goal]]
+figure = "power_mw"
+max = 29.0
