@@ -45,6 +45,7 @@ report_scenes tree
 
 # Repair setup, then hold with margin
 repair_design
+widen_product_setup
 repair_timing -setup -setup_margin 0.2
 widen_macro_hold
 repair_timing -hold -hold_margin 0.05

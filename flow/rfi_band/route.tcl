@@ -41,6 +41,7 @@ report_scenes routes
 # Repair timing on the routes
 global_route -start_incremental
 repair_design
+widen_product_setup
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement

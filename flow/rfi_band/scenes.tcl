@@ -65,3 +65,23 @@ proc widen_macro_hold {} {
         set_clock_uncertainty -hold 0.10 $clock_pins
     }
 }
+
+# Ask more setup margin at the tester's kurtosis product
+# Flat timing read this path 0.34 ns (release 2.0) to 0.62 ns (release 1.0) worse than the partition alone,
+# because the top's tree puts more skew between its launch and capture, and the flat target is +0.30 ns.
+# Synthesis maps the product's first stages to size-1 cells with fanouts of four to seven, which repair at
+# the partition's own margin leaves alone. Only the repairs see this uncertainty; views and sign-off keep
+# the clock's own.
+proc widen_product_setup {} {
+    set registers [get_cells -quiet {u_tester.high_partial* u_tester.low_partial*}]
+    if {[llength $registers] == 0} {
+        error "widen_product_setup: no kurtosis product registers found"
+    }
+    set clock_pins [get_pins -of_objects $registers -filter "name==CLK"]
+    foreach mode {shift func} {
+        set_mode $mode
+        set_clock_uncertainty -setup 0.90 $clock_pins
+    }
+    set_mode func
+    puts "widen_product_setup: 0.90 ns of setup uncertainty at [llength $clock_pins] product registers"
+}
