@@ -12,7 +12,7 @@ ROUTED_VIEWS := $(BUILD)/rfi_band/routed/rfi_band.lef $(foreach corner,slow typ 
 
 # Clock tree
 $(BUILD)/rfi_band/stamps/cts: $(BUILD)/rfi_band/6_detail_place.odb FORCE
-	$(call stamp,$(BUILD)/rfi_band/stamps/cts,$(BUILD)/rfi_band/6_detail_place.odb $(BACKEND_SHARED) flow/rfi_band/cts.tcl)
+	$(call stamp,$(BUILD)/rfi_band/stamps/cts,$(BUILD)/rfi_band/6_detail_place.odb $(BACKEND_SHARED) flow/rfi_band/cts.tcl flow/clone_gates.tcl)
 
 $(BUILD)/rfi_band/7_cts.odb: $(BUILD)/rfi_band/stamps/cts
 	@echo "clock tree: rfi_band"
@@ -91,7 +91,7 @@ endef
 
 # Clock tree
 $(BUILD)/moraine/stamps/cts: $(BUILD)/moraine/6_detail_place.odb $(ROUTED_VIEWS) FORCE
-	$(call stamp,$(BUILD)/moraine/stamps/cts,$(BUILD)/moraine/6_detail_place.odb $(ROUTED_VIEWS) $(TOP_BACKEND_SHARED) flow/moraine/cts.tcl)
+	$(call stamp,$(BUILD)/moraine/stamps/cts,$(BUILD)/moraine/6_detail_place.odb $(ROUTED_VIEWS) $(TOP_BACKEND_SHARED) flow/moraine/cts.tcl flow/clone_gates.tcl)
 
 $(BUILD)/moraine/7_cts.odb: $(BUILD)/moraine/stamps/cts
 	@echo "clock tree: moraine"

@@ -48,6 +48,12 @@ foreach inst $partitions {
     [$inst findITerm clk] disconnect
 }
 
+# Copy each clock gate to its leaf clusters
+source $flow_dir/clone_gates.tcl
+clone_clock_gates sg13g2_slgcp_1 4 60
+detailed_placement
+estimate_parasitics -placement
+
 # Build the trees
 # Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds at most eight sinks.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.15

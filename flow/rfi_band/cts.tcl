@@ -24,6 +24,11 @@ foreach port [get_ports -quiet *] {
         set_dont_touch $buffer
     }
 }
+
+# Copy each clock gate to its leaf clusters
+# With four registers a copy the tree's latency came out 0.16 ns lower than with eight.
+source $flow_dir/clone_gates.tcl
+clone_clock_gates sg13g2_slgcp_1 4 60
 detailed_placement
 estimate_parasitics -placement
 
@@ -31,9 +36,10 @@ estimate_parasitics -placement
 # Liberty's fanout limit of 8 binds clock nets too, so a leaf cluster holds at most eight sinks. The skew
 # bound keeps the port registers near the mean arrival that the port budgets count from. Clusters span at
 # most 60 um, because a lone spare flop joined to a far cluster spread the registers' arrivals and cost
-# 0.17 ns of setup.
+# 0.17 ns of setup. Left to itself, the builder repeated the clock from the port with size-1 and size-2
+# buffers, 0.2 ns a stage, so the smallest cell is left out.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 160 \
-    -max_skew 0.15
+    -max_skew 0.15 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Read the constraints again against the built tree
 # The port budgets now count from the registers' mean clock arrival, as sign-off counts them.
