@@ -66,16 +66,20 @@ proc widen_macro_hold {} {
     }
 }
 
-# Ask more setup margin at the tester's kurtosis product
-# Flat timing read this path 0.34 ns (release 2.0) to 0.62 ns (release 1.0) worse than the partition alone,
-# because the top's tree puts more skew between its launch and capture, and the flat target is +0.30 ns.
-# Synthesis maps the product's first stages to size-1 cells with fanouts of four to seven, which repair at
-# the partition's own margin leaves alone. Only the repairs see this uncertainty; views and sign-off keep
-# the clock's own.
+# Ask more setup margin at the tester's multipliers
+# The flat check reads the kit's Liberty on extracted wires, and there the stage-1 partial products and the
+# kurtosis product came out 0.30 to 0.33 ns slower than in the flow platform's copy of the library that
+# sign-off reads. The flat target is +0.30 ns. Synthesis also maps the kurtosis product's first stages to
+# size-1 cells with fanouts of four to seven, which repair at the partition's own margin leaves alone.
+# Only the repairs see this uncertainty; views and sign-off keep the clock's own.
 proc widen_product_setup {} {
-    set registers [get_cells -quiet {u_tester.high_partial* u_tester.low_partial*}]
+    set patterns {
+        u_tester.s1_cross* u_tester.s1_high_square* u_tester.s1_low_square*
+        u_tester.s2_high_scaled* u_tester.s2_low_scaled* u_tester.high_partial* u_tester.low_partial*
+    }
+    set registers [get_cells -quiet $patterns]
     if {[llength $registers] == 0} {
-        error "widen_product_setup: no kurtosis product registers found"
+        error "widen_product_setup: no multiplier registers found"
     }
     set clock_pins [get_pins -of_objects $registers -filter "name==CLK"]
     foreach mode {shift func} {
@@ -83,5 +87,5 @@ proc widen_product_setup {} {
         set_clock_uncertainty -setup 0.90 $clock_pins
     }
     set_mode func
-    puts "widen_product_setup: 0.90 ns of setup uncertainty at [llength $clock_pins] product registers"
+    puts "widen_product_setup: 0.90 ns of setup uncertainty at [llength $clock_pins] multiplier registers"
 }
