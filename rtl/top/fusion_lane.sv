@@ -42,6 +42,7 @@ module fusion_lane (
     logic        entry_own;
 
     // V entry held for its H
+    logic        entry_clk;
     logic [25:0] v_power;
     logic [33:0] v_product;
     logic        v_own;
@@ -57,6 +58,7 @@ module fusion_lane (
     logic [7:0]  collect_slot;
 
     // Neighbour window, index 0 newest (c+2), 2 centre (c), 4 oldest (c-2)
+    logic             window_clk;
     logic [1:0]       flush_count;
     logic             flush_event;
     logic             window_event;
@@ -125,12 +127,27 @@ module fusion_lane (
         entry_own <= |report_flags;
     end
 
+    // Gate the held V and the slot number, which load only on a valid entry
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_valid),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
     // Hold V until its H arrives
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
         if (entry_valid && !entry_pol) begin
             v_power <= entry_power;
             v_product <= entry_product;
             v_own <= entry_own;
+        end
+    end
+
+    // Keep the slot of the last entry
+    always_ff @(posedge entry_clk) begin
+        if (entry_valid) begin
+            collect_slot <= entry_slot;
         end
     end
 
@@ -151,9 +168,6 @@ module fusion_lane (
         channel_chan <= entry_chan;
         channel_q <= {1'b0, v_power} + {1'b0, entry_power};
         channel_flag <= v_own || entry_own || xpol;
-        if (entry_valid) begin
-            collect_slot <= entry_slot;
-        end
     end
 
     // Flush the window with two empty entries after channel 63
@@ -193,7 +207,15 @@ module fusion_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the window values, which move only on a window event
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_event),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         if (window_event) begin
             window_q[0] <= channel_q;
             window_flag[0] <= channel_flag;
