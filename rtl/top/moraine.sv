@@ -230,6 +230,7 @@ module moraine (
     top_bist u_top_bist (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .request            (bist_request),
         .acknowledge        (bist_acknowledge),
         .busy               (busy),

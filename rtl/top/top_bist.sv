@@ -2,6 +2,7 @@
 module top_bist (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
 
     input  logic            request,
     output logic            acknowledge,
@@ -58,6 +59,7 @@ module top_bist (
     logic          settled;
     logic          all_finished;
 
+    logic          engine_clk;
     logic          engine_start;
     logic          engine_busy;
     logic          engine_done;
@@ -155,6 +157,16 @@ module top_bist (
 
     assign engine_start = (top_state == TOP_START);
 
+    // Gate the engine, which starts and runs only inside the hold
+    // Until the first run its address and expectation registers keep their reset values, which differ
+    // from an ungated engine's only on the macros' BIST pins while BIST is off.
+    clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (bist_hold),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
     // Leave the second port open, since both top macros are single-port
     /* verilator lint_off PINCONNECTEMPTY */
     march_engine #(
@@ -162,7 +174,7 @@ module top_bist (
         .DATA_BITS    (64),
         .TWO_PORT     (1'b0)
     ) u_engine (
-        .clk       (clk),
+        .clk       (engine_clk),
         .rst_n     (rst_n),
         .start     (engine_start),
         .busy      (engine_busy),
