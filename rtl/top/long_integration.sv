@@ -3,6 +3,7 @@ module long_integration (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             test_mode,
+    input  logic             scan_en,
 
     input  logic [3:0]       band_enable,
     input  logic [7:0]       long_length,
@@ -91,6 +92,7 @@ module long_integration (
     } kind_t;
 
     kind_t            take_kind;
+    logic             stage_clk;
     logic             early_valid;
     kind_t            early_kind;
     logic [1:0]       early_band;
@@ -111,6 +113,8 @@ module long_integration (
     logic [15:0]      total_count;
 
     // Memory port registers
+    logic             access_clk;
+    logic             access_enable;
     logic             memory_enable;
     logic             memory_write;
     logic [8:0]       memory_address;
@@ -275,7 +279,15 @@ module long_integration (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the stage values, which step only in the grant phase
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (grant_phase),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
         if (grant_phase) begin
             early_kind <= take_kind;
             early_band <= take_band;
@@ -315,7 +327,17 @@ module long_integration (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the memory port and handover values, which load only on a take or a write-back
+    assign access_enable = take || late_valid;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_enable),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
         if (take && grant_phase) begin
             memory_address <= {take_band, take_chan, take_pol};
             memory_data <= {15'd0, take_add, 22'd0, take_power};
@@ -356,7 +378,7 @@ module long_integration (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (take && grant_phase) begin
             handover_band <= take_band;
             handover_chan <= take_chan;
