@@ -3,6 +3,7 @@ module result_buffer (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
 
     input  logic [3:0]  band_enable,
     input  logic [5:0]  output_shift,
@@ -84,6 +85,8 @@ module result_buffer (
     logic [1:0]       queue_count;
     logic [1:0][63:0] queue_data;
     logic [1:0]       queue_last;
+    logic             queue_clk;
+    logic             queue_enable;
     logic             output_free;
 
     // Memory port registers
@@ -318,7 +321,17 @@ module result_buffer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the queue, which loads only on an arrival or while it holds words
+    assign queue_enable = read_valid_2 || (queue_count != 2'd0);
+
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_enable),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         if (output_free && (queue_count != 2'd0)) begin
             queue_data[0] <= (queue_count == 2'd2) ? queue_data[1] : arrival_data;
             queue_last[0] <= (queue_count == 2'd2) ? queue_last[1] : read_last_2;

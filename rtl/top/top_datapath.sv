@@ -165,6 +165,7 @@ module top_datapath (
         .clk                (clk),
         .rst_n              (rst_n),
         .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .band_enable        (band_enable),
         .output_shift       (output_shift),
         .run_start          (run_start),
