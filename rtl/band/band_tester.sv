@@ -2,6 +2,7 @@
 module band_tester (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        pass_start,
     input  logic [7:0]  pass_slot,
@@ -54,8 +55,15 @@ module band_tester (
     logic [67:0] high_bound;
     logic [67:0] low_bound;
     logic        kurtosis_flag;
-    logic [25:0] power_pipe [4];
-    logic        power_flag_pipe [4];
+    logic [25:0] power_pipe_1;
+    logic [25:0] power_pipe_2;
+    logic [25:0] power_pipe_3;
+    logic [25:0] power_pipe_4;
+    logic        power_flag_pipe_1;
+    logic        power_flag_pipe_2;
+    logic        power_flag_pipe_3;
+    logic        power_flag_pipe_4;
+    logic [4:1]  stage_clk;
 
     // Step through the 128 entries of the finished bank
     always_ff @(posedge clk or negedge rst_n) begin
@@ -90,89 +98,99 @@ module band_tester (
         end
     end
 
-    // Form the partial products of S1 squared and M times S2
+    // Gate each stage's data on the valid of the entry that it takes
+    // Between test passes the stages hold their last entry, so the arithmetic behind them stays still.
+    for (genvar k = 1; k <= 4; k++) begin : g_stage_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_valid[k]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk[k])
+        );
+    end
+
+    // Form the partial products of S1 squared and M times S2, and test S1 against the power threshold
     assign s1 = s1_read_data;
     assign s1_high = s1[25:13];
     assign s1_low = s1[12:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[1] or negedge rst_n) begin
         if (!rst_n) begin
             s1_high_square <= 26'd0;
             s1_cross <= 26'd0;
             s1_low_square <= 26'd0;
             s2_high_scaled <= 27'd0;
             s2_low_scaled <= 27'd0;
-        end else begin
+            power_pipe_1 <= 26'd0;
+            power_flag_pipe_1 <= 1'b0;
+        end else if (entry_valid[1]) begin
             s1_high_square <= 26'(s1_high) * 26'(s1_high);
             s1_cross <= 26'(s1_high) * 26'(s1_low);
             s1_low_square <= 26'(s1_low) * 26'(s1_low);
             s2_high_scaled <= 27'(integration_length) * 27'(s2_read_data[31:16]);
             s2_low_scaled <= 27'(integration_length) * 27'(s2_read_data[15:0]);
+            power_pipe_1 <= s1;
+            power_flag_pipe_1 <= (s1 > power_threshold);
         end
     end
 
     // Sum the partial products into B and M times S2
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[2] or negedge rst_n) begin
         if (!rst_n) begin
             s1_square <= 52'd0;
             s2_scaled <= 43'd0;
-        end else begin
+            power_pipe_2 <= 26'd0;
+            power_flag_pipe_2 <= 1'b0;
+        end else if (entry_valid[2]) begin
             s1_square <= {s1_high_square, 26'd0} + {12'd0, s1_cross, 14'd0} + {26'd0, s1_low_square};
             s2_scaled <= {s2_high_scaled, 16'd0} + {16'd0, s2_low_scaled};
+            power_pipe_2 <= power_pipe_1;
+            power_flag_pipe_2 <= power_flag_pipe_1;
         end
     end
 
     // Scale A by 2^k and 4096 and form the partial products of K times B
     assign moment_shift = {1'b0, square_shift} + 5'd12;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[3] or negedge rst_n) begin
         if (!rst_n) begin
             moment_product <= 70'd0;
             for (int i = 0; i < 4; i++) begin
                 high_partial[i] <= 29'd0;
                 low_partial[i] <= 29'd0;
             end
-        end else begin
+            power_pipe_3 <= 26'd0;
+            power_flag_pipe_3 <= 1'b0;
+        end else if (entry_valid[3]) begin
             moment_product <= 70'(s2_scaled) << moment_shift;
             for (int i = 0; i < 4; i++) begin
                 high_partial[i] <= 29'(kurtosis_high) * 29'(s1_square[13*i +: 13]);
                 low_partial[i] <= 29'(kurtosis_low) * 29'(s1_square[13*i +: 13]);
             end
+            power_pipe_3 <= power_pipe_2;
+            power_flag_pipe_3 <= power_flag_pipe_2;
         end
     end
 
     // Sum the partial products into K_hi times B and K_lo times B
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[4] or negedge rst_n) begin
         if (!rst_n) begin
             moment_product_late <= 70'd0;
             high_bound <= 68'd0;
             low_bound <= 68'd0;
-        end else begin
+            power_pipe_4 <= 26'd0;
+            power_flag_pipe_4 <= 1'b0;
+        end else if (entry_valid[4]) begin
             moment_product_late <= moment_product;
             high_bound <= 68'(high_partial[0]) + {26'd0, high_partial[1], 13'd0} + {13'd0, high_partial[2], 26'd0} + {high_partial[3], 39'd0};
             low_bound <= 68'(low_partial[0]) + {26'd0, low_partial[1], 13'd0} + {13'd0, low_partial[2], 26'd0} + {low_partial[3], 39'd0};
+            power_pipe_4 <= power_pipe_3;
+            power_flag_pipe_4 <= power_flag_pipe_3;
         end
     end
 
     // Compare A with both bounds
     assign kurtosis_flag = (moment_product_late > 70'(high_bound)) || (moment_product_late < 70'(low_bound));
-
-    // Test S1 against the power threshold and carry it to the report
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 4; i++) begin
-                power_pipe[i] <= 26'd0;
-                power_flag_pipe[i] <= 1'b0;
-            end
-        end else begin
-            power_pipe[0] <= s1;
-            power_flag_pipe[0] <= (s1 > power_threshold);
-            for (int i = 1; i < 4; i++) begin
-                power_pipe[i] <= power_pipe[i-1];
-                power_flag_pipe[i] <= power_flag_pipe[i-1];
-            end
-        end
-    end
 
     // Register the report
     always_ff @(posedge clk or negedge rst_n) begin
@@ -191,8 +209,8 @@ module band_tester (
             rpt_slot <= pass_slot;
             rpt_chan <= entry_index[LATENCY-1][6:1];
             rpt_pol <= entry_index[LATENCY-1][0];
-            rpt_power <= power_pipe[3];
-            rpt_flags <= {pass_incomplete, power_flag_pipe[3], kurtosis_flag};
+            rpt_power <= power_pipe_4;
+            rpt_flags <= {pass_incomplete, power_flag_pipe_4, kurtosis_flag};
             tp_first <= entry_valid[LATENCY-1] && (entry_index[LATENCY-1] == 7'd0);
             tp_last <= entry_valid[LATENCY-1] && (entry_index[LATENCY-1] == 7'd127);
             tp_final <= pass_final;

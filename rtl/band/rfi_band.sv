@@ -252,6 +252,7 @@ module rfi_band (
     band_tester u_tester (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .pass_start         (pass_start),
         .pass_slot          (pass_slot),
         .pass_incomplete    (pass_incomplete),
