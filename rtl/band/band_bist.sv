@@ -2,6 +2,7 @@
 module band_bist (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        start,
     output logic        done,
@@ -42,6 +43,9 @@ module band_bist (
     logic        guard_count;
     logic        acc_start;
     logic        tile_start;
+    logic        engine_enable;
+    logic        acc_engine_clk;
+    logic        tile_engine_clk;
 
     logic        acc_done;
     logic        acc_fail;
@@ -56,6 +60,24 @@ module band_bist (
     logic [31:0] tile_read_data;
     logic        tile_finished;
 
+    // Clock the engines from a start until the sequence is idle again
+    // The hold is high in every state but IDLE. The controller itself stays on the free-running clock.
+    assign engine_enable = start || bist_hold;
+
+    clock_gate u_acc_engine_gate (
+        .clk         (clk),
+        .enable      (engine_enable),
+        .test_enable (scan_en),
+        .gated_clk   (acc_engine_clk)
+    );
+
+    clock_gate u_tile_engine_gate (
+        .clk         (clk),
+        .enable      (engine_enable),
+        .test_enable (scan_en),
+        .gated_clk   (tile_engine_clk)
+    );
+
     // Leave the unused engine outputs open, since port B exists only on the accumulators.
     /* verilator lint_off PINCONNECTEMPTY */
 
@@ -65,7 +87,7 @@ module band_bist (
         .DATA_BITS    (32),
         .TWO_PORT     (1'b1)
     ) u_acc_engine (
-        .clk       (clk),
+        .clk       (acc_engine_clk),
         .rst_n     (rst_n),
         .start     (acc_start),
         .busy      (),
@@ -87,7 +109,7 @@ module band_bist (
         .DATA_BITS    (32),
         .TWO_PORT     (1'b0)
     ) u_tile_engine (
-        .clk       (clk),
+        .clk       (tile_engine_clk),
         .rst_n     (rst_n),
         .start     (tile_start),
         .busy      (),

@@ -322,6 +322,7 @@ module rfi_band (
     band_bist u_bist (
         .clk                     (clk),
         .rst_n                   (core_rst_n),
+        .scan_en                 (scan_en),
         .start                   (bist_start_port),
         .done                    (bist_done),
         .fail                    (bist_fail),
