@@ -76,6 +76,7 @@ module band_drain #(
     logic [31:0] tile_write_data;
     logic        pass_writes_v;
     logic        pass_writes_h;
+    logic        write_data_clk;
 
     // Leave sequence
     state_t      state;
@@ -119,6 +120,7 @@ module band_drain #(
     logic        fifo_pop;
     entry_t      arriving;
     entry_t      head;
+    logic        fifo_clk;
 
     // Count tile positions, one a slot
     always_ff @(posedge clk or negedge rst_n) begin
@@ -148,7 +150,6 @@ module band_drain #(
             tile_h_enable <= 1'b0;
             tile_h_write <= 1'b0;
             tile_h_address <= '0;
-            tile_write_data <= '0;
         end else begin
             tile_v_enable <= pass_writes_v || (issue && !read_pol);
             tile_v_write <= pass_writes_v;
@@ -156,9 +157,22 @@ module band_drain #(
             tile_h_enable <= pass_writes_h || (issue && read_pol);
             tile_h_write <= pass_writes_h;
             tile_h_address <= pass_writes_h ? {write_position, tp_chan} : {leave_position, read_chan};
-            if (tp_valid) begin
-                tile_write_data <= {6'd0, tp_power};
-            end
+        end
+    end
+
+    // Load the write data only in a test pass
+    clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (tp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_write_data <= '0;
+        end else if (tp_valid) begin
+            tile_write_data <= {6'd0, tp_power};
         end
     end
 
@@ -355,7 +369,15 @@ module band_drain #(
     assign fifo_pop = (fifo_count != 3'd0) && (!rei_valid || rei_ready);
     assign head = fifo[fifo_read_pointer];
 
-    always_ff @(posedge clk) begin
+    // Clock the queue only when a value arrives
+    clock_gate u_fifo_gate (
+        .clk         (clk),
+        .enable      (fifo_push),
+        .test_enable (scan_en),
+        .gated_clk   (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
         if (fifo_push) begin
             fifo[fifo_write_pointer] <= arriving;
         end
