@@ -64,6 +64,8 @@ module band_flagger #(
     logic [63:0]         slot_flags;
     logic [63:0]         time_flags;
     logic [63:0]         widened;
+    logic                slot_capture_clk;
+    logic                channel_capture_clk;
 
     assign allocate = tp_valid && tp_first;
 
@@ -224,18 +226,34 @@ module band_flagger #(
         end
     end
 
-    // Capture the final flags of the leaving slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Capture the final flags of the leaving slot, each step on its own gated clock
+    clock_gate u_slot_capture_gate (
+        .clk         (clk),
+        .enable      (capture_slots),
+        .test_enable (scan_en),
+        .gated_clk   (slot_capture_clk)
+    );
+
+    clock_gate u_channel_capture_gate (
+        .clk         (clk),
+        .enable      (capture_channels),
+        .test_enable (scan_en),
+        .gated_clk   (channel_capture_clk)
+    );
+
+    always_ff @(posedge slot_capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             time_flags <= '0;
+        end else if (capture_slots) begin
+            time_flags <= slot_flags;
+        end
+    end
+
+    always_ff @(posedge channel_capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
             final_flags <= '0;
-        end else begin
-            if (capture_slots) begin
-                time_flags <= slot_flags;
-            end
-            if (capture_channels) begin
-                final_flags <= force_flags ? '1 : widened;
-            end
+        end else if (capture_channels) begin
+            final_flags <= force_flags ? '1 : widened;
         end
     end
 
