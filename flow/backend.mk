@@ -124,6 +124,15 @@ $(BUILD)/moraine/final.gds: $(BUILD)/moraine/stamps/gds
 	    $(addprefix --gds ,$(TOP_GDS)) --block rfi_band=$(BUILD)/rfi_band/final.gds --out $@ \
 	    > $(BUILD)/moraine/11_gds.log 2>&1 || { tail -20 $(BUILD)/moraine/11_gds.log; exit 1; }
 
+# Picture of the routed partition
+runs/rfi_band_routed.png: $(BUILD)/rfi_band/final.def flow/picture.tcl
+	LEVEL=rfi_band DEF=$(BUILD)/rfi_band/final.def IMAGE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(BUILD)/rfi_band/picture_routed.log 2>&1 || { tail -20 $(BUILD)/rfi_band/picture_routed.log; exit 1; }
+
+picture-routed-rfi_band: runs/rfi_band_routed.png
+.PHONY: picture-routed-rfi_band
+
 # Picture of the routed top
 runs/moraine_routed.png: $(BUILD)/moraine/final.def flow/picture.tcl
 	LEVEL=moraine DEF=$(BUILD)/moraine/final.def IMAGE=$@ PARTITION_LEF=$(abspath $(BUILD)/rfi_band/routed/rfi_band.lef) \
