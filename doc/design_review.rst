@@ -355,3 +355,54 @@ check that must show it. Run r15 is the build run of release 2.0.
      - The spares are sized for a small fix of a few tens of gates and a few registers. The specification
        states that a larger change needs new base layers.
      - the specification's floorplan section
+
+Plan of release 2.1
+-------------------
+
+Release 2.1 lowers the workload power by clock gating, with the testbench locked as it stands in release
+2.0. Its plan was read for faults against the workload, mode changes and budgets, with the repository at
+release 2.0. Run r16 is the build run of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The release bars have no spare mutant (26 of 30 by the main bench at both levels in run r15) and the
+       bench cannot change. A gate whose enable differs from its bank's load condition makes "enable stuck
+       at 1" visible at an output that the bench reads only while valid, so it survives.
+     - blocks the release
+     - Gated registers keep their load condition in their own ``always_ff``, so an enable held high is
+       provably inert, and registers that drive ports load as in release 2.0. The mutants run on the first
+       gated RTL, before the layout is built.
+     - ``--only lock,design,bench,coverage,mutants`` on the first gated RTL, and the release run (run r16)
+   * - P2
+     - Gating a unit on its own busy state stops logic that must act while idle. A top BIST start refused
+       while ``BUSY`` is set opens no run, so a gated acknowledge never answers it, and ``band_bist`` must be
+       clocked in idle to see ``start``.
+     - blocks sign-off
+     - Only data banks and March engines are gated. Synchronizers, handshakes, status, valid bits and
+       pulses stay on the free-running clock, and the ``band_bist`` engines are enabled by ``start`` or any
+       state other than idle.
+     - bench ``test=bist`` and ``test=config`` runs, crossings and gate simulation in run r16
+   * - P3
+     - New gates add delay to a gated branch. If the tree balances them, the partition's latency rises and
+       flat hold at the result outputs fails; if not, the port registers lose setup. The top's own sign-off
+       sees neither.
+     - blocks sign-off, found late
+     - Each gate takes the place of a buffer near its registers, hold keeps the 0.05 ns repair margin at each
+       level and stays above zero flat, and the flat check runs on the first gated partition with release
+       2.0's top before the top is rebuilt.
+     - ``make check-flat-timing`` on the first gated partition, and the clean run's ``make checks`` (run r16)
+   * - P4
+     - The plan's power table counted savings that release 2.0 already has: SRAM enables rise only on an
+       access, and the flag map and the lanes' flag store are gated.
+     - misleading
+     - Only registers not yet gated are counted, and a change is kept only where the measured breakdown
+       shows a saving.
+     - the before-and-after breakdown in run r16's record

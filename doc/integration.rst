@@ -9,9 +9,47 @@ place, power, clock, constrain and test the block. Ports, packets and registers 
 Moraine-RFI interface document, and behaviour in the Moraine-RFI specification.
 
 Figures in this guide are those of release 1.0 and come from run r10, the release run of a clean clone of
-commit 55a8c4a, whose whole sign-off gives ``SIGNOFF PASS`` for the partition and for the top. Release 2.0
-keeps that die, core and pins. Its figures that depend on the new layout, such as timing, power, drop and
-chain lengths, come from the development build of run r15 (``runs/r15_release_2_0.rst``).
+commit 55a8c4a, whose whole sign-off gives ``SIGNOFF PASS`` for the partition and for the top, where no later
+run changed them. Releases 2.0 and 2.1 keep that die, core and pins. Figures that depend on the layout, such
+as timing, power, drop and chain lengths, come from run r16 (``runs/r16_release_2_1.rst``), the build of
+release 2.1, and each names its run.
+
+Release 2.1
+-----------
+
+Release 2.1 lowers the power of the block without changing what it does or how it is integrated. Release
+2.0's registers were clocked in every cycle, though many of them hold useful data in a small part of each
+2,048-cycle slot. Release 2.1 gates the clocks of the partition's tester stages, BIST engines, drain queue
+and flag captures, and of the top's fusion lanes, BIST engine, long integration and result buffer, each by
+the condition on which its registers load. Both levels are rebuilt from the RTL of commit 7f839d5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, workload at the typical corner
+     - Release 2.0 (r15)
+     - Release 2.1 (r16)
+   * - Partition power
+     - 33.1 mW
+     - 25.3 mW
+   * - Top power with its four partitions
+     - 158.4 mW
+     - 121.8 mW
+   * - Drop of both levels added, 1.25 times peak
+     - 0.127%
+     - 0.106%
+
+Plan your supply with release 2.1's power and drop. The register map, the ports and pins, the constraints in
+``constraints/``, the scan chains' number, pins and lengths, and the behaviour at the block's ports are those
+of release 2.0, and the testbench of release 2.0 passes on release 2.1 unchanged. Inside the block, the
+partition's ``rpt_power`` and ``rpt_flags`` now hold their last entry while ``rpt_valid`` is low, and the BIST
+engines keep their reset state until their first start. Neither is visible at the block's ports in the
+bench's runs.
+
+What you must replace: the top's GDS, netlist, LEF abstract and timing views, the partition's GDS, LEF
+abstract and timing views, and the parasitics of both levels. The SDC is unchanged. The clock tree now has a
+copy of a clock gate near every four gated registers, and the partition's insertion delay is 2.34 to 2.45 ns
+at the slow corner against 2.08 to 2.15 ns in release 2.0, which the partition's timing views carry.
 
 Release 2.0
 -----------
@@ -360,7 +398,7 @@ south-west corner.
 
 The tables in this guide that come from the layout are written by ``make integration-tables``, which reads
 ``$(BUILD)/moraine/final.def`` and the top's sign-off configuration. They were generated from the layout of
-run r10, and run r15's layout of release 2.0 gives the same tables.
+run r10, and the layouts of release 2.0 (run r15) and release 2.1 (run r16) give the same tables.
 
 Power
 -----
@@ -475,23 +513,23 @@ not part of it, and is yours to budget. The measured drops are below.
      - Value
      - Run
    * - Worst static drop, top, 1.25 times peak
-     - 0.102% (1.22 mV)
-     - r10
+     - 0.084% (1.01 mV)
+     - r16
    * - Worst static drop, partition, 1.25 times peak
-     - 0.031% (0.37 mV)
-     - r10
+     - 0.022% (0.26 mV)
+     - r16
    * - Drop of both levels added, 1.25 times peak
-     - 0.133% (1.59 mV), against 2%
-     - r10
+     - 0.106% (1.27 mV), against 2%
+     - r16
    * - Worst wire current density, 1.25 times peak
-     - 30.6% of 70% of the DC limit (top, ``VDD``, Metal1 cell rail)
-     - r10
+     - 33.1% of 70% of the DC limit (top, ``VDD``, Metal1 cell rail)
+     - r16
    * - Worst via current density, 1.25 times peak
-     - 20.8% of 70% of the DC limit (top, ``VSS``, TopVia2 next to a supply tap)
-     - r10
+     - 16.3% of 70% of the DC limit (top, ``VSS``, TopVia2 next to a supply tap)
+     - r16
    * - Power on the workload, typical corner
-     - 154.8 mW for the top with its SRAMs, 32.4 mW for each partition
-     - r10
+     - 121.8 mW for the top with its SRAMs and partitions, 25.3 mW for each partition
+     - r16
 
 Keep-outs
 ---------
@@ -672,16 +710,16 @@ with ``scan_en`` on their test enable.
      - Flops in each chain
    * - 0 to 15, chain 4B+i being chain i of ``u_bandB``
      - ``clk``
-     - 713, 714, 713, 714 for chains i = 0 to 3 of every partition
+     - 733, 734, 733, 734 for chains i = 0 to 3 of every partition
    * - 16 to 19
      - ``clk``
-     - 860, 861, 860, 861
+     - 873, 873, 873, 873
    * - 20
      - ``rng_clk``
      - 83
 
-The chain lengths are those of run r10, read from the scan stitching log of each level. The longest
-chain takes 861 shift cycles, 43.05 us at 20 MHz.
+The chain lengths are those of run r16 (release 2.1, equal to release 2.0's), read from the scan stitching
+log of each level, spare flops included. The longest chain takes 873 shift cycles, 43.65 us at 20 MHz.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and drive ``clk`` and ``rng_clk`` at 20 MHz.
 ``test_mode`` selects the raw reset pins over the synchronizers and holds every SRAM enable low, so the
@@ -797,9 +835,9 @@ Estimates and open items
 ------------------------
 
 * The top's sign-off reads the partitions through their timing views. Flat timing across the hierarchy on
-  the layouts of run r15 gives +0.187 ns of setup and +0.014 ns of hold slack in every mode (release 1.0:
-  +0.484 and +0.026 ns). The setup margin is in the partition's tester, on its kurtosis product, and the hold
-  margin is on the result stream's outputs.
+  the layouts of run r16 gives +0.322 ns of setup and +0.003 ns of hold slack in every mode (release 2.0:
+  +0.187 and +0.014 ns). The setup margin is in the partition's tester, on a kurtosis bound adder, and the
+  hold margin is on the top's ``res_ready`` input.
 * The top's timing views are for function mode. They leave out the bounds between clocks, which the model
   cannot hold, so they can be tighter than the layout on those paths.
 * The power figures are at the typical corner on the workload, and the drop scales them by 1.25.
@@ -809,7 +847,7 @@ Estimates and open items
 * The grid check gives some via rows of the current files one cut where the analysis merged nodes, which
   errs high.
 * The top engine's BIST run time is not given in the specification. Memory BIST passes in simulation of the
-  final netlists of both levels, clean and with a fault in each of the 18 macros (``make check-bist``, run r10).
+  final netlists of both levels, clean and with a fault in each of the 18 macros (``make check-bist``, run r16).
 * ``TOP_INTEGRATION`` accepts M below the specified 16. With release 1.0, keep M from 16 to 1,024. With
   release 2.0 an M from 1 to 15 gives unspecified sums, and every run stops within the bound above.
 

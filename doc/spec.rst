@@ -539,8 +539,8 @@ hundred micrometres. Such a change needs new base layers.
 Size
 ----
 
-Both levels are synthesized flat, and sign-off counts the cells of that netlist. The partition has 21,230
-cells at D = 4, against the estimate of 17,000 in the Moraine-RFI requirements, and the top has 23,013 cells
+Both levels are synthesized flat, and sign-off counts the cells of that netlist. The partition has 23,365
+cells at D = 4, against the estimate of 17,000 in the Moraine-RFI requirements, and the top has 23,467 cells
 of its own, against 14,000. SRAM macros are not counted as cells. Both levels stay within their locked cell
 limits.
 
@@ -550,7 +550,7 @@ module borders as the flat run does and only then groups the cells by module, an
 netlist as it is. It also checks that both netlists hold the same registers under the same names. Each
 level's spare cells, which the floorplan adds, stand in a row of their own (``spare_*``) after the sign-off
 netlist. They belong to no unit and are not counted against the size estimates. The tables below come from
-that run on the RTL of commit 762d488, whose flat netlists are identical to those of the clean build.
+that run on the RTL of release 2.1 (commit 7f839d5, run r16), whose flat netlists are those of the build.
 Share is a unit's part of the sum of units, and cell area is the standard-cell area in the
 slow-corner Liberty, without macros.
 
@@ -566,66 +566,66 @@ slow-corner Liberty, without macros.
      - Share
    * - ``u_tester``
      - Kurtosis and power tests
-     - 12,462
-     - 226
+     - 14,308
+     - 467
      - 947
-     - 156,057
-     - 58.5%
+     - 172,406
+     - 61.0%
    * - ``u_drain/u_flagger``
      - Flag map and widening
-     - 3,457
-     - 307
-     - 604
-     - 55,538
-     - 16.2%
+     - 3,546
+     - 303
+     - 605
+     - 56,373
+     - 15.1%
    * - ``u_drain``
      - Tile buffer control and re-integration
-     - 1,373
-     - 123
-     - 353
-     - 26,306
+     - 1,498
+     - 115
+     - 369
+     - 28,162
      - 6.4%
    * - ``u_detector``
      - Power, power squared and pulse blank
-     - 1,252
-     - 20
+     - 1,264
+     - 27
      - 138
-     - 17,503
-     - 5.9%
+     - 17,541
+     - 5.4%
    * - ``u_bist``
      - Memory BIST with two March C- engines
-     - 1,036
-     - 44
+     - 1,049
+     - 46
      - 255
-     - 19,675
-     - 4.9%
+     - 19,793
+     - 4.5%
    * - ``u_accumulator``
      - S1 and S2 accumulation, with both SRAM wrappers
-     - 627
-     - 71
+     - 634
+     - 67
      - 200
-     - 13,856
-     - 2.9%
+     - 13,791
+     - 2.7%
    * - ``u_regs``
      - Configuration and status registers
-     - 456
-     - 14
+     - 455
+     - 17
      - 166
-     - 10,910
-     - 2.1%
+     - 10,903
+     - 1.9%
    * - ``u_slot``
      - Slot boundaries and completeness
-     - 298
-     - 2
+     - 318
+     - 4
      - 72
-     - 5,548
+     - 5,765
      - 1.4%
    * - ``rfi_band``
      - Input port registers and links between units
-     - 256
-     - 54
+     - 285
      - 53
-     - 4,008
+     - 53
+     - 4,173
      - 1.2%
    * - ``u_drain/u_tile_v``, ``u_drain/u_tile_h``
      - Tile SRAM wrappers with their read registers
@@ -643,17 +643,17 @@ slow-corner Liberty, without macros.
      - 0.0%
    * - Sum of units
      -
-     - 21,313
-     - 885
-     - 2,854
-     - 312,865
+     - 23,453
+     - 1,123
+     - 2,871
+     - 332,371
      - 100%
    * - Sign-off netlist
      -
-     - 21,230
-     - 802
-     - 2,854
-     - 312,260
+     - 23,365
+     - 1,036
+     - 2,871
+     - 331,734
      -
 
 .. list-table:: Top ``moraine`` by unit, own cells
@@ -667,74 +667,74 @@ slow-corner Liberty, without macros.
      - Cell area (um²)
      - Share
    * - ``u_datapath/g_lane[0..3].u_lane``
-     - Four fusion lanes of 4,036 to 4,057 cells
-     - 16,177
-     - 426
+     - Four fusion lanes of 4,085 to 4,164 cells
+     - 16,477
+     - 452
      - 2,040
-     - 232,330
-     - 70.2%
+     - 233,799
+     - 70.0%
    * - ``u_datapath/u_long_integration``
      - Long integration, with its SRAM wrapper
-     - 2,090
-     - 128
-     - 560
-     - 41,163
-     - 9.1%
+     - 2,214
+     - 102
+     - 572
+     - 42,870
+     - 9.4%
    * - ``u_datapath/u_result_buffer``
      - Result double buffer and east stream, with its SRAM wrapper
-     - 1,851
-     - 121
+     - 1,867
+     - 158
      - 414
-     - 32,938
-     - 8.0%
+     - 33,115
+     - 7.9%
    * - ``u_core_regs``
      - Top registers and run control
-     - 853
-     - 54
+     - 840
+     - 52
      - 188
-     - 15,306
-     - 3.7%
+     - 15,264
+     - 3.6%
    * - ``u_top_bist``
      - BIST control and its March C- engine
      - 837
-     - 50
+     - 51
      - 178
-     - 14,902
+     - 14,864
      - 3.6%
    * - ``u_datapath/u_fusion``
      - Cross-band test and flag return
-     - 440
-     - 11
+     - 444
+     - 12
      - 55
-     - 6,368
+     - 6,372
      - 1.9%
    * - ``u_tap``
      - Test access port
-     - 275
-     - 11
+     - 274
+     - 12
      - 92
-     - 6,091
+     - 6,066
      - 1.2%
    * - ``u_ring_node``
      - Register ring node
-     - 267
-     - 0
+     - 271
+     - 2
      - 81
-     - 5,723
+     - 5,769
      - 1.2%
    * - ``u_datapath``
      - Links between the datapath units
-     - 152
-     - 18
+     - 178
+     - 37
      - 1
-     - 1,196
-     - 0.7%
+     - 1,354
+     - 0.8%
    * - ``moraine``
      - Links between units
-     - 100
-     - 26
+     - 101
+     - 32
      - 0
-     - 756
+     - 796
      - 0.4%
    * - ``u_ring_bridge``
      - Core side of the ring crossing
@@ -752,27 +752,28 @@ slow-corner Liberty, without macros.
      - 0.0%
    * - Sum of units
      -
-     - 23,055
-     - 845
-     - 3,619
-     - 357,292
+     - 23,516
+     - 910
+     - 3,631
+     - 360,787
      - 100%
    * - Sign-off netlist
      -
-     - 23,013
-     - 804
-     - 3,619
-     - 356,989
+     - 23,467
+     - 862
+     - 3,631
+     - 360,433
      -
 
-The units add up to 83 more cells than the partition's sign-off netlist and 42 more than the top's. At the
-partition all 83 are buffers that the run by unit places at the ports of kept modules. At the top 41 are
-such buffers and one is an inverter. The logs of the two runs give the same count for every other cell
-type, so each unit's figure is its part of the sign-off netlist to within its border buffers. The count
-without buffers in the RTL freeze section also leaves out the two tie cells of each level.
+The units add up to 88 more cells than the partition's sign-off netlist and 49 more than the top's. Of
+these, 87 and 48 are buffers that the run by unit places at the ports of kept modules. The one other cell at
+each level was not traced, so each unit's figure is its part of the sign-off netlist to within its border
+buffers and a cell. The count without buffers in the RTL freeze section also leaves out the two tie cells of
+each level. The tester's stages load only on a valid entry since release 2.1, and the hold paths that this
+adds in front of their flops account for most of its 1,846 cells over the tester of releases 1.0 and 2.0.
 
-The partition is over its estimate because of the tester, which alone holds 12,462 cells, nearly three
-quarters of the estimate for the whole partition. It tests one (channel, polarization) in every cycle of the
+The partition is over its estimate because of the tester, which alone holds 14,308 cells, over four
+fifths of the estimate for the whole partition. It tests one (channel, polarization) in every cycle of the
 test pass, so no product can share hardware across cycles, and the exact comparison of M · S2 · 2^k · 4096
 with K_hi · S1² and K_lo · S1² needs wide products. These are S1² from three 13 by 13 bit products, M · S2
 from two 11 by 16 bit products, and K_hi · S1² and K_lo · S1² from four 16 by 13 bit products each, about
@@ -782,15 +783,15 @@ first synthesis counted 2,000 more cells (run r01), so D is 4, the smallest acce
 Wt ≤ D − 2 still allows the full widening of two slots. The tester does not depend on D, so no accepted depth
 brings the partition down to 17,000.
 
-The top is over its estimate because of the fusion lanes, whose 16,177 cells alone are more than the
+The top is over its estimate because of the fusion lanes, whose 16,477 cells alone are more than the
 estimate for the whole top. Each lane takes one report entry a cycle at the full 26-bit width of S1 and holds
 510 flops: the report registers, each entry's 34-bit cross-polarization product, the V entry held for its H,
 a window of five 27-bit channel sums for the neighbours at ±2, the 29-bit neighbour sum and centre multiple,
 and the store of 64 flags. Each lane also has an 8 by 26 bit multiplier for the cross-polarization test, an
 8 by 29 bit multiplier for the cross-frequency test and three compares of 34 to 37 bits. Long integration
-and the result buffer add 3,941 cells around their SRAMs, for the registers of the four ``rei_`` streams, the
+and the result buffer add 4,081 cells around their SRAMs, for the registers of the four ``rei_`` streams, the
 48-bit sums and 16-bit counts and the scaling and saturation of each result half. The cross-band test,
-registers, BIST, the test port, the ring and the links hold the other 2,937 cells.
+registers, BIST, the test port, the ring and the links hold the other 2,958 cells.
 
 RTL freeze
 ----------
@@ -833,3 +834,13 @@ still hold. The die areas that sign-off allows were set from them, 1,372,300 um�
 7,420,000 um² for the top. The floorplans of release 2.0 take this outline as given instead of deriving it
 from the cell area at 52%, so the starting utilization follows from the cell count. Run r15 gives it with and
 without spare cells.
+
+The RTL of release 2.1 is frozen at commit 7f839d5. The freeze moved for power. The workload drew 33.1 mW a
+partition and 158.4 mW for the top in release 2.0, and the breakdown of that run by unit and class (run r16)
+showed most of it in registers that are clocked in every cycle but hold useful data in a small part of each
+slot: the tester's stages, the BIST engines, the drain's queue, the fusion lanes' held entries and windows,
+and the long integration's and result buffer's stages. Commit 7f839d5 gates their clocks by the load
+conditions that they already have, or by the new load condition of the tester's stages, and changes no
+register map entry, port or pin. The partition synthesizes to 23,365 cells and places to 30,224 with spare
+cells, antenna diodes and 665 copies of its 27 clock gates (run r16); the die, core and pins stay those of
+release 1.0.

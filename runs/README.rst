@@ -320,5 +320,46 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - figures as the development build
+   * - r16 release 2.1 trial, gates as written
+     - 7f839d5 RTL, scratch flow
+     - rfi_band
+     - GDS
+     - +0.038 (layout)
+     - 0
+     - −0.030 (layout)
+     - none
+     - 0
+     - tree depth 21 to 24, latency 2.70 to 2.75 ns
+   * - r16 release 2.1 trial, gate copies
+     - 7f839d5 RTL, f6666ed flow
+     - rfi_band, moraine
+     - GDS; partition power 25.26 mW, equiv, rtl, structure, clocks pass (sign-off); flat with release 2.0's
+       top: hold −0.072
+     - +0.195, +0.830 (sign-off); flat +0.016
+     - 0
+     - +0.087, +0.064 (sign-off); flat +0.036
+     - none
+     - 0
+     - 692 partition gates after copies
+   * - r16 release 2.1, development build
+     - c5902f7
+     - rfi_band
+     - GDS, SIGNOFF PASS (29 checks, with --record), 25.27 mW
+     - +0.206 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - none
+     - 0
+     - 30,224 placed cells, 756 of them spare
+   * - r16 release 2.1, development build
+     - c5902f7
+     - moraine
+     - GDS, SIGNOFF PASS (30 checks, with --record), 121.8 mW; make checks pass
+     - +0.815 (sign-off); flat +0.322
+     - 0
+     - +0.063 (sign-off); flat +0.003
+     - none
+     - 0
+     - 30,273 placed top cells, 456 of them spare
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
