@@ -397,3 +397,12 @@ cycle and its gate copies' clock power eats most of what the registers give back
 
 The routed pictures ``runs/rfi_band_routed.png`` and ``runs/moraine_routed.png`` are from this build.
 ``runs/moraine_small.png`` in the README is still release 2.0's.
+
+Hand-off
+--------
+
+``make handoff THREADS=2`` on the development build passed its read-back, 40 of 40, beside the clean run's
+sign-off rather than on an idle machine. ``runs/handoff/summary.txt`` and ``runs/handoff/ir_em.txt`` are
+from this run. The port budgets of both levels equal release 2.0's line for line (``runs/handoff/*_ports.txt``
+stand as written in run r15), and the views' delay tables grew with the partition's later clock, for
+example the partition's slow view from a sum of 43,315 to 46,533.
