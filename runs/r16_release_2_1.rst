@@ -406,3 +406,41 @@ sign-off rather than on an idle machine. ``runs/handoff/summary.txt`` and ``runs
 from this run. The port budgets of both levels equal release 2.0's line for line (``runs/handoff/*_ports.txt``
 stand as written in run r15), and the views' delay tables grew with the partition's later clock, for
 example the partition's slow view from a sum of 43,315 to 46,533.
+
+Clean run
+---------
+
+Commit 902bcd4, which records the figures above, was cloned beside the locked limits with ``build/`` linked
+to an empty folder under ``/var/cache``, and ``make signoff THREADS=8`` ran there without ``--record`` (83 min
+43 s, beside the hand-off and the top's extra DRC rules on the development build). Its excerpts are
+``runs/signoff/rfi_band_r16.txt`` and ``runs/signoff/moraine_r16.txt``::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rfi_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS moraine: 31 passed; not applicable: frozen, rebuilt, faults
+    scan shift: PASS, 21 chains of moraine, lengths [733, 734, ..., 873, 873, 873, 873, 83]
+    xprop: PASS, no control output of moraine unknown in 400 cycles after a 200 ns reset
+    bist: PASS, clean runs and 22 fault runs on moraine, rfi_band
+    flat timing: moraine func  slow setup wns    0.322 ns tns      0.000 ns unannotated 0
+    flat timing: moraine shift fast hold  wns    0.003 ns tns      0.000 ns unannotated 0
+    ir/em: PASS
+
+Lock, record and the power goals passed at both levels, so every recorded figure repeated from an empty
+build folder (power 25.268 and 121.812 mW, setup +0.206 and +0.815 ns, hold +0.091 and +0.063 ns), and
+``make checks`` passed.
+
+Not run or open
+---------------
+
+* ``make release-checks`` has not run on release 2.1. It will fail at the partition's mutants, where the main
+  bench alone catches 25 of 30 against 85%. The miss cannot stand in ``signoff/pending``, because a row there
+  fails the ordinary sign-off, whose mutants check passes on both benches, and a release run accepts no
+  pending row.
+* The top's extra DRC rules (``make drc-extra-moraine``) were started on the development build beside the
+  clean run and had not finished when this record was written. CI has not been timed on this release.
+* Flat hold is +0.003 ns (shift mode), on the top's ``res_ready`` input.
+* The partition's clock latency is 0.23 to 0.30 ns above release 2.0's.
+* No proof of equal behaviour at the block's ports was run. The locked bench, gate simulation of every run
+  on both netlists and the cycle-by-cycle comparison of the partition's ports stand in for it.
