@@ -50,21 +50,34 @@ proc macros_of {master_name} {
     lmap name [lsort [dict keys $found]] {dict get $found $name}
 }
 
-# Check the partition's utilization at the floorplan
-# Cells, scan flops included, and macros over the core, before placement adds buffers.
+# Check the partition's starting utilization at the floorplan
+# As the specification defines it: the design's cells, scan flops included, and macros over the core, before
+# placement adds buffers. The spare cell groups (instances spare_*), which the floorplan adds for later ECOs,
+# are not design cells; their share is reported beside the figure and not judged.
 if {$level eq "rfi_band" && $stage eq "floorplan"} {
     set area 0.0
+    set spare_area 0.0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[string match "spare_*" [$inst getName]]} {
+            set spare_area [expr {$spare_area + $cell_area}]
+            incr spares
+        } else {
+            set area [expr {$area + $cell_area}]
+        }
     }
-    set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-    set text [format "utilization %.1f%% at the floorplan" [expr {100 * $utilization}]]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set utilization [expr {$area / $core_area}]
+    set text [format "starting utilization %.1f%% at the floorplan without spare cells" [expr {100 * $utilization}]]
     if {abs($utilization - 0.52) > 0.02} {
         fail "$text, target 52% within 2 points"
     } else {
-        pass $text
+        pass "$text, target 52% within 2 points"
     }
+    puts [format "  info: %.1f%% with the %d spare cells (%.0f um2), not judged" \
+        [expr {100 * ($area + $spare_area) / $core_area}] $spares $spare_area]
 }
 
 # Check a keep-out around every macro

@@ -74,7 +74,8 @@ check-ir-em:
 	$(PYTHON) scripts/ir_em_check.py $(IR_EM_VIEWS) \
 	    --level rfi_band:$(PARTITION_SIGNOFF):$(PARTITION_DEF) --level moraine:$(TOP_SIGNOFF):$(TOP_DEF)
 
-checks: check-scan check-xprop check-bist check-flat-timing check-ir-em
+# The floorplan and scan targets of both placed levels, as CI holds the partition's stitched stage to them
+checks: check-scan check-xprop check-bist check-flat-timing check-ir-em check-floorplan
 
 # Show each check failing on its bad input
 checks-selftest:
@@ -84,3 +85,4 @@ checks-selftest:
 	LAYOUT="$(LAYOUT)" BUILD=$(BUILD) TOP_SPEF_DIR=$(TOP_SIGNOFF) PARTITION_SPEF_DIR=$(PARTITION_SIGNOFF) \
 	    sh scripts/selftest_flat_timing.sh
 	sh scripts/selftest_ir_em_check.sh
+	$(MAKE) check-floorplan-bad
