@@ -143,5 +143,11 @@ cts-moraine: $(BUILD)/moraine/7_cts.odb
 route-moraine: $(BUILD)/moraine/9_detail_route.odb
 finish-moraine: $(BUILD)/moraine/final.odb
 gds-moraine: $(BUILD)/moraine/final.gds
-picture-routed-moraine: runs/moraine_routed.png
+picture-routed-moraine: runs/moraine_routed.png runs/moraine_small.png
+
+# The README's small picture of the routed top, 480 pixels wide
+runs/moraine_small.png: $(BUILD)/moraine/final.def flow/picture.tcl
+	LEVEL=moraine DEF=$(BUILD)/moraine/final.def IMAGE=$@ WIDTH=480 PARTITION_LEF=$(abspath $(BUILD)/rfi_band/routed/rfi_band.lef) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(BUILD)/moraine/picture_small.log 2>&1 || { tail -20 $(BUILD)/moraine/picture_small.log; exit 1; }
 backend-moraine: gds-moraine
