@@ -225,9 +225,12 @@ signoff: backend-rfi_band backend-moraine
 .PHONY: signoff
 
 # Hold both levels to the release bars, each in its own folder
+# Both levels run, and the target fails if either does.
 release-checks:
-	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band-release
-	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine-release
+	status=0; \
+	$(SIGNOFF) run signoff/rfi_band.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/rfi_band-release || status=1; \
+	$(SIGNOFF) run signoff/moraine.toml -D build=$(BUILD) -j $(THREADS) --release --out $(SIGNOFF_OUT)/moraine-release || status=1; \
+	exit $$status
 
 # Run the kit's extra DRC rules once on the top's GDS
 # The top's configuration leaves them out, as a release does above 10,000 cells; this copy differs only in [decks].
