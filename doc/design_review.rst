@@ -406,3 +406,12 @@ release 2.0. Run r16 is the build run of release 2.1.
      - Only registers not yet gated are counted, and a change is kept only where the measured breakdown
        shows a saving.
      - the before-and-after breakdown in run r16's record
+   * - P5
+     - The floorplan check counts the spare cell groups into the partition's starting utilization, which the
+       specification defines as the design's cells and macros over the core. The gates' load conditions add
+       1.2 points on release 1.0's core, and with the spares' 0.8 the check fails at 54.2%; ``make checks``
+       does not run it, so only CI sees it.
+     - blocks CI, found late
+     - The check judges the figure without spare cells (53.4%) against 52% within 2 points and prints the one
+       with them. ``make checks`` runs the floorplan check on both placed levels.
+     - CI in a fresh clone and ``make checks`` on the clean build (run r16); the check's bad floorplan

@@ -51,6 +51,13 @@ abstract and timing views, and the parasitics of both levels. The SDC is unchang
 copy of a clock gate near every four gated registers, and the partition's insertion delay is 2.34 to 2.45 ns
 at the slow corner against 2.08 to 2.15 ns in release 2.0, which the partition's timing views carry.
 
+State of release 2.1 (run r16): a clean clone with an empty build folder gives ``SIGNOFF PASS`` at both
+levels with the power goals, and ``make checks``, ``make handoff`` (40 of 40 read back) and the top's extra
+DRC rules pass on that build. ``make release-checks`` fails: the partition's main bench alone catches 25 of
+30 mutants against the release bar of 85%, and the top's run fails only where it reads the partition's
+verdict. The testbench is locked in this release, so release 2.0 stays the signed-off release, and release
+2.1's views serve planning with its power and drop until it passes its release checks.
+
 Release 2.0
 -----------
 

@@ -833,7 +833,10 @@ Release 2.0 keeps release 1.0's die, core and pin positions at both levels, so t
 still hold. The die areas that sign-off allows were set from them, 1,372,300 um² for the partition and
 7,420,000 um² for the top. The floorplans of release 2.0 take this outline as given instead of deriving it
 from the cell area at 52%, so the starting utilization follows from the cell count. Run r15 gives it with and
-without spare cells.
+without spare cells: 52.2% and 53.0% for the partition. In release 2.1 the clock gates and the load
+conditions that they repeat add about 15,300 um² of cells to the same core, for 53.4% without spare cells and 54.2%
+with them (run r16). The floorplan check in CI and in ``make checks`` judges the figure as defined above,
+without the spare cells, against 52% within 2 points, and prints the figure with them.
 
 The RTL of release 2.1 is frozen at commit 7f839d5. The freeze moved for power. The workload drew 33.1 mW a
 partition and 158.4 mW for the top in release 2.0, and the breakdown of that run by unit and class (run r16)

@@ -361,5 +361,27 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - 30,273 placed top cells, 456 of them spare
+   * - r16 release 2.1, clean run
+     - 902bcd4
+     - rfi_band, moraine
+     - GDS, SIGNOFF PASS (30 and 31 checks, lock, record and goals); make checks pass, and again with the
+       floorplan check at 2f1e311
+     - +0.206, +0.815 (sign-off)
+     - 0
+     - +0.091, +0.063 (sign-off)
+     - none
+     - 0
+     - figures as the development build; starting utilization 53.4% (54.2% with spare cells)
+   * - r16 release 2.1, release checks
+     - fbb29d3 on the clean build of 902bcd4
+     - rfi_band, moraine
+     - SIGNOFF FAIL: partition mutants 83.3% (25 of 30) against 85%; the top fails only its levels check,
+       which reads the partition's verdict; top mutants 86.7%
+     - +0.206, +0.815 (sign-off)
+     - 0
+     - +0.091, +0.063 (sign-off)
+     - none
+     - 0
+     - gate simulation 24 of 24 at each level
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.

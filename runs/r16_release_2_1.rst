@@ -395,8 +395,8 @@ Every change that was made shows a saving in its unit, so none was taken out. Th
 1.0 to 0.3 mW. The long integration saves least (4.76 to 4.59 mW), since its stage values load every other
 cycle and its gate copies' clock power eats most of what the registers give back.
 
-The routed pictures ``runs/rfi_band_routed.png`` and ``runs/moraine_routed.png`` are from this build.
-``runs/moraine_small.png`` in the README is still release 2.0's.
+The routed pictures ``runs/rfi_band_routed.png`` and ``runs/moraine_routed.png`` are from this build, and
+so is ``runs/moraine_small.png`` in the README, drawn at commit 2f1e311 by the rule added there.
 
 Hand-off
 --------
@@ -431,16 +431,110 @@ Lock, record and the power goals passed at both levels, so every recorded figure
 build folder (power 25.268 and 121.812 mW, setup +0.206 and +0.815 ns, hold +0.091 and +0.063 ns), and
 ``make checks`` passed.
 
+Landing CI and the floorplan check
+----------------------------------
+
+The CI run on commit 342c8ed, which landed the records above, failed at one step of its 11, the partition's
+floorplan check on the stitched stage that CI lays out itself::
+
+    FAIL: utilization 54.2% at the floorplan, target 52% within 2 points
+    ci: 10 passed, 1 failed in 1095 s
+
+The figure counted the 756 spare cells (10,859 um²), which the floorplan has placed since release 2.0 and
+which came after the check was written. The specification defines the starting utilization as the design's
+cells, scan flops included, and macros over the core. Without spare cells the partition stands at 53.4%
+(release 2.0: 52.2%). Comparing the two releases' scan-swap databases by cell type, release 2.1 adds about
+15,300 um², mostly in the tester's load conditions (``o21ai``, ``a22oi``, ``nand2`` and inverters) and ten
+more gates. Commit 1b9aa19 judges the figure without spare cells and prints the one with them, unjudged; the
+check still fails on its bad floorplan (3107.8%). ``make checks`` had not run the floorplan check, so the
+clean run did not see it; it now runs the check on both placed levels, and ``make checks-selftest`` runs the
+bad case.
+
+``make checks THREADS=8`` then ran again in the clean clone, brought to commit 2f1e311 (no layout input
+changed, so every stage stood), and passed in 689 s, alone on the machine::
+
+    pass: starting utilization 53.4% at the floorplan without spare cells, target 52% within 2 points
+    info: 54.2% with the 756 spare cells (10859 um2), not judged
+    ir/em: PASS
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 1b9aa19 with an empty HOME, alone on the machine, passed its 11
+steps in 1,198 s (about 20 minutes, the aim of this release)::
+
+    ci: 15 cores, 4 threads for layout, 5 simulation jobs for each level
+    == layout: floorplan-rfi_band passed in 5 s
+    == moraine: signoff-moraine passed in 1046 s
+    == rfi_band: signoff-rfi_band passed in 1198 s
+    ci: 11 passed, 0 failed in 1198 s
+
+The partition's mutants (1,196 s) set the time; the layout lane ends within 4 minutes.
+
+Release checks
+--------------
+
+The clean clone was brought to commit fbb29d3, which changes no input of either layout, so every stage of
+the clean build of 902bcd4 stood. ``make release-checks`` stopped after the partition's run when that run
+failed, so the top's never ran; commit fbb29d3 runs both levels and fails if either does. ``make
+release-checks THREADS=8`` then ran both levels at the release bars (4,017 s, alone on the machine). Its
+excerpts are ``runs/signoff/rfi_band_release_r16.txt`` and ``runs/signoff/moraine_release_r16.txt``::
+
+    PASS  gatesim      24 of 24 items passed, 1672 s
+    FAIL  mutants      1 of 2 items passed, 2038 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL rfi_band (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    PASS  gatesim      24 of 24 items passed, 1596 s
+    PASS  mutants      2 of 2 items passed, 1967 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rfi_band: build/signoff/rfi_band-release/report.json says FAIL
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL moraine (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+The partition's main bench catches 25 of 30 mutants (83.3%, bar 85%) and 15 of 20 of the control set (75.0%,
+bar 70%), as the run on the first gated RTL found: survivors 3, 9, 15, 19 and 28, and control 91, 98, 99, 105
+and 107. The top meets both of its bars, 26 of 30 (86.7%) and 20 of 20, with survivors 1, 9, 12 and 27, and
+fails only its levels check, which reads the partition's release verdict. Every other check passes at both
+levels at the release bars, with gate simulation of all 24 runs on the final netlists. The main bench's runs
+took 41 s and 47 s there, over the 40 s that sign-off suggests. Release 2.1 is therefore not released; it
+misses the release bar by one mutant at the partition, and the locked bench cannot change in this release.
+
+Top's extra DRC rules
+---------------------
+
+The run of ``make drc-extra-moraine`` on the development build, started beside the clean run, ended with the
+session before it gave a verdict, so it counts as not run. ``make drc-extra-moraine THREADS=12`` then ran on
+the top's GDS of the clean build, alone on the machine (``runs/signoff/moraine_extra_drc_r16.txt``)::
+
+    PASS  drc          3 of 3 items passed, 2715 s
+            note: black boxes, not checked inside: rfi_band (passed in /var/cache/rel21-build/signoff/rfi_band/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The run took 45 min 20 s. As in release 2.0, the top's run reads the partitions and the kit's SRAMs as black
+boxes; inside the partition, the clean run's sign-off ran the kit's rules with the extra decks and passed.
+
+Hand-off on the clean build
+---------------------------
+
+``make handoff THREADS=4`` in the clean clone at commit fbb29d3 passed its read-back, 40 passed and 0 failed
+in 411 s, alone on the machine. Its summary, port budgets and grid report lines equal those of the
+development build in ``runs/handoff/`` line for line.
+
 Not run or open
 ---------------
 
-* ``make release-checks`` has not run on release 2.1. It will fail at the partition's mutants, where the main
-  bench alone catches 25 of 30 against 85%. The miss cannot stand in ``signoff/pending``, because a row there
-  fails the ordinary sign-off, whose mutants check passes on both benches, and a release run accepts no
-  pending row.
-* The top's extra DRC rules (``make drc-extra-moraine``) were started on the development build beside the
-  clean run and had not finished when this record was written. CI has not been timed on this release.
+* Release 2.1 misses the release bar at the partition: its main bench alone catches 25 of 30 mutants (83.3%)
+  against 85%, and ``make release-checks`` fails there and, through its levels check, at the top. The miss
+  cannot stand in ``signoff/pending``: a row there fails the ordinary sign-off, whose mutants check passes on
+  both benches, and a release run accepts no pending row. The bench is locked, and neither the design nor
+  the draw changes to remove a survivor, so no attempt at the bar is open in this release.
 * Flat hold is +0.003 ns (shift mode), on the top's ``res_ready`` input.
 * The partition's clock latency is 0.23 to 0.30 ns above release 2.0's.
+* The partition's starting utilization is 53.4% without spare cells, 1.2 points above release 2.0's, within
+  the floorplan check's 2 points of 52%.
 * No proof of equal behaviour at the block's ports was run. The locked bench, gate simulation of every run
   on both netlists and the cycle-by-cycle comparison of the partition's ports stand in for it.
