@@ -471,6 +471,9 @@ steps in 1,198 s (about 20 minutes, the aim of this release)::
 
 The partition's mutants (1,196 s) set the time; the layout lane ends within 4 minutes.
 
+The same run on a fresh clone of commit 5d1962a, which adds only records and the release-checks target, passed
+its 11 steps in 1,173 s, alone on the machine.
+
 Release checks
 --------------
 
