@@ -415,3 +415,68 @@ release 2.0. Run r16 is the build run of release 2.1.
      - The check judges the figure without spare cells (53.4%) against 52% within 2 points and prints the one
        with them. ``make checks`` runs the floorplan check on both placed levels.
      - CI in a fresh clone and ``make checks`` on the clean build (run r16); the check's bad floorplan
+
+Testbench of release 2.1
+------------------------
+
+Release 2.1 is released on a stronger testbench, with its RTL, constraints and layout unchanged. The
+partition's own bench becomes its main bench, and the top's bench gets back the cases that release 2.0 cut.
+The plan for this was read for faults against the sign-off rules for benches, the run and time budgets,
+resets and mode changes, with the repository at run r16. Run r17 is the run of this testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 12
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Port monitors of the partition, or an assertion on ``time_flags``, placed in the top's bench reach
+       inside the design. Sign-off's design check then fails at both levels, and gate simulation cannot
+       build, since ``time_flags`` has no name in the flat netlist.
+     - blocks sign-off
+     - The port monitors live in the partition's own bench, which drives those ports. No bench names a signal
+       inside its design.
+     - sign-off's design check and gate simulation (run r17)
+   * - T2
+     - The top's bench sees the partition only through the top's pins, and with the RTL frozen the
+       partition's survivors 3, 9, 15, 19 and 28 stay. Run r15 and r16 read them against those pins, so a
+       further reading ends at 25 of 30 again. The top's 26 of 30 is exactly its bar.
+     - blocks the release
+     - The partition's own bench grows into a full bench at its ports and becomes its main bench. The
+       partition's power then comes from that bench's workload run and is compared with run r16. The top's
+       margin is stated as zero.
+     - ``make release-checks`` at both levels, and the power comparison in run r17's record
+   * - T3
+     - Both run lists already hold twelve runs, the most that sign-off allows, so an added M = 1,024 run fails
+       the design check. Folded into a run with a fixed 6 ms watchdog, it can time out on a correct design.
+     - blocks sign-off
+     - New cases go inside existing runs or into the partition's list, and each run's watchdog follows its
+       own measured length.
+     - sign-off's design and bench checks (run r17)
+   * - T4
+     - Restoring the top's weak places and adding monitors there makes its list about 60 to 70 s long. CI's
+       mutant step then grows from about 1,200 s to 1,800 to 2,000 s, and the release checks to about 6,000
+       s. A wrap compared on data needs M of 16 or more.
+     - costly later
+     - The partition's long cases run in its own bench, which simulates one partition. M = 1,024 runs at
+       L = 1 for two slots. The top's list stays within about 60 s, and every list is timed before landing.
+     - CI's time and the release checks' time (run r17)
+   * - T5
+     - Monitors that act in every cycle fire on a correct design across resets. The interface document gives
+       hold rules without a reset clause (a pending word, ``bist_done`` high until the next start, an answer
+       two cycles after a request), the bench resets the core in mid-traffic, and gate simulation starts from
+       random states.
+     - blocks sign-off
+     - The interface document states what each partition port does from the fall of ``rst_n`` until a stated
+       number of clock edges after it rises, and the monitors are armed outside that window.
+     - the bench's reset runs and gate simulation (run r17)
+
+The plan's table of survivors had control mutants 98 and 99 swapped: 98 is the tile V enable in test mode,
+and 99 is ``sample_count`` not reset. Cases read and found sound: the workload stimulus comes from its own
+seeded generator, so new bench code does not move it; bench edits do not renumber the draw, and the record
+check holds no mutant or bench-time figure; 26 of 30 and 14 of 20 are the release bars; M = 1,024 lies within
+the specified range.
