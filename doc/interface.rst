@@ -525,9 +525,144 @@ which is asynchronous. The budgets are in the specification, section Partition p
      - Scan
 
 ``rpt_pol`` and ``rei_pol`` are 0 for V and 1 for H. ``rpt_flags`` is [0] kurtosis, [1] power, [2] slot
-incomplete. A word on ``rei_`` moves when ``rei_valid`` and ``rei_ready`` are both high, and its fields hold
-until it moves. ``bist_start`` is a one-cycle pulse. ``bist_done`` stays high from the end of a run until
-the next start, and ``bist_fail`` bits are valid while ``bist_done`` is high and cleared by a start.
+incomplete.
+
+The partition takes every input at a rising edge of ``clk`` and changes every output at one. Below, edge n is
+the edge that takes an input or changes an output, and edge n + k comes k cycles later. The rules of this
+section hold outside the reset window (see Reset below), and the top keeps those on the inputs.
+
+Samples and pulse blank
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition takes a sample at every edge with ``smp_valid`` high and ignores ``smp_first`` and ``smp_data``
+at the others. When edge n takes a valid sample with P above ``PULSE_THRESHOLD``, ``pblank`` is high from
+edge n + 2 through edge n + 2 + ``BLANK_HOLD``, and it is low at every other time. A write to
+``PULSE_THRESHOLD`` or ``BLANK_HOLD`` applies to the samples taken from the edge that takes the write.
+
+Register access
+~~~~~~~~~~~~~~~
+
+Every edge with ``cfg_req`` high takes one request, so requests can follow each other on consecutive edges.
+A request taken at edge n is answered by ``cfg_ack`` for the one cycle from edge n + 1, and ``cfg_ack`` is
+low at every other time. With ``cfg_ack`` high, ``cfg_rdata`` holds the register's value for a read, its value
+from before the write for a write, and zero for an unmapped address. The partition performs every write
+whatever the state of ``run``, and the next request reads the new value. Refusing settings while ``BUSY`` is
+set is the top's job.
+
+``INCOMPLETE_SLOTS`` and ``LATE_SLOTS`` read zero after a reset until ``run`` rises. A rise of ``run`` taken
+at edge n clears both at edge n + 2, so a request taken at edge n or n + 1 still answers the count from before
+the rise. Between clears neither count decreases, and each stops at 0xFFFF. Bits [31:16] read zero.
+
+Run and slot strobe
+~~~~~~~~~~~~~~~~~~~
+
+The partition is idle while ``run`` is low, every slot number of its last run since the reset has left on
+``rei_`` and no BIST run is in progress. ``run`` rises only while the partition is idle, and only at an edge
+with ``slot_strobe`` high, which gives strobe 0. While ``run`` is high, ``slot_strobe`` is high every M · 128
+cycles after the rise and at no other edge. M is the M register as it stands at the rise (0 counts as
+2,048), and it also decides below whether a run is in the specified range. ``run`` falls at an edge at which
+the next strobe is due.
+
+Test pass reports
+~~~~~~~~~~~~~~~~~
+
+A test pass sends its entries on consecutive edges with ``rpt_valid`` high and in spectrum order, so that
+{``rpt_chan``, ``rpt_pol``} is 0 in the first entry and one more in each next one. ``rpt_valid`` rises only
+with entry 0 and falls only after entry 127. No entry comes before the first rise of ``run`` after a reset.
+
+With M of 16 or more, a pass is exactly 128 entries that carry the same ``rpt_slot`` and ``rpt_flags[2]``, and
+the passes of a run carry slot 0, 1, 2 and so on, modulo 256. With M below 16, outside the specified range,
+the next pass can cut a pass short, so that entry 0 follows at once, and the last entries of a pass can carry
+the next slot's number.
+
+While ``rpt_valid`` is low, ``rpt_power`` and ``rpt_flags[1:0]`` hold the values of the last entry, or zero
+after a reset. ``rpt_slot``, ``rpt_chan``, ``rpt_pol`` and ``rpt_flags[2]`` are valid only while ``rpt_valid``
+is high.
+
+Fused flags
+~~~~~~~~~~~
+
+The top returns the 64 fused flags of a slot on 64 consecutive edges, channel 0 first and channel 63 last,
+all with the slot's number on ``fus_slot``.
+
+Re-integration stream
+~~~~~~~~~~~~~~~~~~~~~
+
+A word moves at an edge with ``rei_valid`` and ``rei_ready`` both high. While ``rei_valid`` is high and
+``rei_ready`` low, ``rei_valid`` and every field hold. You can hold ``rei_ready`` low for any time. The slots
+then wait and can leave late, as the specification's section on late slots describes.
+
+After ``run`` rises, slots leave in order, slot 0 first, and every slot number of the run leaves. A slot sends
+its 128 values in spectrum order with its number on ``rei_slot``, or, as a short slot, only values 0 and 127,
+both flagged. No word comes before the first rise of ``run`` after a reset. With M of 16 or more, slot n leaves
+only after its test pass has ended, and each of its values carries the ``rpt_power`` of the same entry of that
+pass, unless the test pass of slot n + 4 has begun by the time the value moves. Slot n + 4 writes the same tile
+position at the tile depth of 4, and only a slot held back by ``rei_ready`` or by missing fused flags waits
+that long.
+
+Memory BIST
+~~~~~~~~~~~
+
+``bist_start`` is a one-cycle pulse, and you give it only while the partition is idle. A start taken at edge n
+while no BIST run is in progress begins one. ``bist_done`` and ``bist_fail`` are zero from edge n + 1, and
+``bist_done`` rises at edge n + 31,258 with the result on ``bist_fail`` (bit 0 the S1 accumulator macro, 1 the
+S2 accumulator, 2 the V tile and 3 the H tile). A start taken at edges n + 1 to n + 31,257 is ignored. Outside a
+run, ``bist_done`` and ``bist_fail`` hold, and they are zero after a reset.
+
+Reset
+~~~~~
+
+``rst_n`` asserts asynchronously, so its fall sets every output to zero at once, and it releases through the
+partition's two-stage synchronizer. The internal reset ends at the second rising edge of ``clk`` at which
+``rst_n`` is high, so the partition takes its inputs from the third edge on. Every output is a register, so
+none can change before the fourth. The reset window therefore runs from the fall of ``rst_n`` to the third
+rising edge of ``clk`` after its rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - In the reset window
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - Ignored. The third edge takes the first sample.
+   * - ``pblank``
+     - Low
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - Ignored. A request taken at the third edge is answered as usual.
+   * - ``cfg_ack``, ``cfg_rdata``
+     - Zero. A request taken before the fall and not yet answered gets no answer.
+   * - ``run``, ``slot_strobe``
+     - Ignored. If ``run`` is high at the third edge, the partition sees it rise there.
+   * - ``rpt_`` outputs
+     - Zero
+   * - ``fus_valid``, ``fus_slot``, ``fus_chan``, ``fus_flag``
+     - Ignored
+   * - ``rei_`` outputs
+     - Zero. A word that has not moved is lost.
+   * - ``rei_ready``
+     - Ignored
+   * - ``bist_start``
+     - Ignored
+   * - ``bist_done``, ``bist_fail``
+     - Zero. A BIST run in progress stops.
+   * - ``test_mode``
+     - Selects the window's length, and must stay steady from the rise of ``rst_n``
+
+A reset clears every register, slot and count, and the settings return to the values of the register map.
+Release ``rst_n`` between rising edges of ``clk``, so that the synchronizer meets its recovery and removal
+times. ``rst_n`` is the top's core reset, so the top's side of every port starts again with it: ``run`` rises
+with a strobe, as above, and fused flags start at channel 0.
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+``scan_en``, ``scan_in`` and ``scan_out`` serve the tester. Keep ``scan_en`` low in function and BIST. The
+chains are stitched after placement, and the RTL ties ``scan_out`` low.
+
+``test_mode`` is static. Change it only while ``rst_n`` is low or while the partition is idle. While it is
+high, the raw ``rst_n`` replaces the synchronizer, so the reset window ends at the first rising edge after the
+rise, and every SRAM enable is held low. ``rpt_power`` and ``rei_power`` then carry no meaning, and a BIST run
+sets all four ``bist_fail`` bits. The other rules of this section hold in test mode.
 
 Where requests meet
 -------------------
