@@ -152,7 +152,7 @@ reason = "no partition register is wider than 26 bits; the bus is the ring's 32-
 # Partition-level bench: late and withheld fused flags, the flag map across runs, and memory BIST per macro
 [[extra_bench]]
 top = "rfi_band_tb"
-files = ["tb/rfi_band_tb.sv"]
+files = ["tb/rfi_band_tb.sv", "tb/rfi_band_monitors.sv"]
 plusargs = ["+test=late", "+test=rerun", "+test=bist", "+test=bist +sram_fault=0", "+test=bist +sram_fault=1", "+test=bist +sram_fault=2", "+test=bist +sram_fault=3"]
 
 # Power on the peak-load workload at the typical corner, release 2.1's recovery target

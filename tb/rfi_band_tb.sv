@@ -102,6 +102,8 @@ module rfi_band_tb;
         .scan_out    (scan_out)
     );
 
+    rfi_band_monitors monitors (.*);
+
     // Bench state
     string test;
     int failures;
