@@ -614,9 +614,9 @@ Reset
 
 ``rst_n`` asserts asynchronously, so its fall sets every output to zero at once, and it releases through the
 partition's two-stage synchronizer. The internal reset ends at the second rising edge of ``clk`` at which
-``rst_n`` is high, so the partition takes its inputs from the third edge on. Every output is a register, so
-none can change before the fourth. The reset window therefore runs from the fall of ``rst_n`` to the third
-rising edge of ``clk`` after its rise.
+``rst_n`` is high, so the partition takes its inputs from the third edge on. Every output but ``scan_out`` is
+a register, so none can change before the fourth. The reset window therefore runs from the fall of ``rst_n``
+to the third rising edge of ``clk`` after its rise.
 
 .. list-table::
    :header-rows: 1
