@@ -189,9 +189,44 @@ module moraine_tb;
         last_word_moved = '0;
     end
 
-    // Watchdog
+    // Names of the tests that +test gives, where commas separate them
+    function automatic void split_tests(string list, ref string names[$]);
+        int from = 0;
+        names.delete();
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                names.push_back(list.substr(from, i - 1));
+                from = i + 1;
+            end
+        end
+    endfunction
+
+    // Simulated length allowed for each test, about one and a half times its longest measured run
+    function automatic longint test_budget_ns(string name);
+        case (name)
+            "workload": return 400_000;
+            "records": return 1_200_000;
+            "stop": return 1_000_000;
+            "bands": return 900_000;
+            "config": return 1_300_000;
+            "bist": return 1_200_000;
+            "resets": return 4_200_000;
+            "overload": return 1_900_000;
+            "silent_stop": return 2_400_000;
+            "backpressure": return 700_000;
+            "wrap": return 1_800_000;
+            default: return 6_000_000;
+        endcase
+    endfunction
+
+    // Watchdog from the tests' budgets unless +max_ns is given
     initial begin
-        max_ns = 6_000_000;
+        string list = "workload";
+        string names[$];
+        void'($value$plusargs("test=%s", list));
+        split_tests(list, names);
+        max_ns = 0;
+        foreach (names[n]) max_ns += test_budget_ns(names[n]);
         void'($value$plusargs("max_ns=%d", max_ns));
         #(max_ns * 1.0);
         fail($sformatf("watchdog: test %s still running after %0d ns", test, max_ns));
@@ -1394,6 +1429,7 @@ module moraine_tb;
     localparam int BACKLOG_SLOTS = 120;
     localparam int BACKLOG_SAMPLES = 8;
     localparam longint PASS_DELAY_LATEST = 16;
+    localparam longint READ_MARGIN = 12;
 
     task automatic backlog_run(string name, int last_slot, longint unsigned stream_seed);
         logic [31:0] dropped;
@@ -1406,6 +1442,11 @@ module moraine_tb;
         int taken = 0;
         int histogram [32];
         string line = "";
+        longint called;
+        longint request_cycles;
+        longint answer_cycles;
+        longint boundary;
+        longint send_at;
         foreach (histogram[i]) histogram[i] = 0;
         reg_write(0, TOP_BAND_ENABLE, 32'h1);
         reg_write(4, BAND_WIDEN, 32'h0);
@@ -1414,11 +1455,26 @@ module moraine_tb;
         sink.hold_low = 1;
         start_run(stream_seed, 0, 0);
 
-        // Read DROPPED_RECORDS from slot 24 on, and keep each read whose span holds no count of a number
+        // Time one read from the call to its request and from the request to the answer
         while (cycle < model.run.strobe_late + 24 * SPECTRUM) @(posedge clk);
+        called = cycle;
+        reg_read(0, TOP_DROPPED_RECORDS, dropped);
+        request_cycles = ring.request_end_cycle - called;
+        answer_cycles = ring.response_cycle - ring.request_end_cycle;
+
+        // Read DROPPED_RECORDS with each answer due just before the next boundary, at which a number can count
+        // first. A number counts up to PASS_DELAY_LATEST cycles after a boundary, and spectra back to back put
+        // the boundaries one spectrum apart, so every read is judged whatever the ring's phase, and it sees the
+        // slots that started to leave in most of the spectrum before its answer.
         while (cycle < model.run.strobe_late + longint'(last_slot - 3) * SPECTRUM) begin
-            cycles((taken * 41) % SPECTRUM);
+            boundary = model.run.early[0].slots[$].end_cycle;
+            send_at = boundary - 8 - READ_MARGIN - answer_cycles - request_cycles;
+            while (send_at <= cycle) send_at += SPECTRUM;
+            while (cycle < send_at) @(posedge clk);
+            called = cycle;
             reg_read(0, TOP_DROPPED_RECORDS, dropped);
+            request_cycles = ring.request_end_cycle - called;
+            answer_cycles = ring.response_cycle - ring.request_end_cycle;
             taken++;
             low = model.run.early[0].numbers_tested(ring.request_end_cycle - 8, PASS_DELAY_LATEST);
             high = model.run.early[0].numbers_tested(ring.response_cycle + 8, 0);
@@ -1659,8 +1715,8 @@ module moraine_tb;
         end
     endtask
 
-    // Sweep one reset or all over the cycles of a ring write, every step-th half cycle of rng_clk
-    task automatic sweep_ring(bit core, bit ring_side, bit test_side, int offsets, int step = 1);
+    // Sweep one reset or all over the cycles of a ring write, every half cycle of rng_clk
+    task automatic sweep_ring(bit core, bit ring_side, bit test_side, int offsets);
         int status;
         logic [31:0] value;
         bit responded;
@@ -1671,7 +1727,7 @@ module moraine_tb;
         realtime request_end;
         int address;
         $display("%0t: sweeping resets (core %0b ring %0b test %0b) over a ring write", $time, core, ring_side, test_side);
-        for (int k = 0; k < offsets; k += step) begin
+        for (int k = 0; k < offsets; k++) begin
             address = TOP_XFREQ_RATIO;
             old_value = model.settings.top_value(address);
             new_value = 32'((k * 37 + 11) % 256);
@@ -1725,14 +1781,14 @@ module moraine_tb;
         check_settings("after the sweep");
     endtask
 
-    // Sweep one reset or all over a BIST start, before its update and every step-th cycle after it
-    task automatic sweep_bist(bit core, bit ring_side, bit test_side, int offsets, int step = 1);
+    // Sweep one reset or all over a BIST start, before its update and every cycle after it
+    task automatic sweep_bist(bit core, bit ring_side, bit test_side, int offsets);
         logic [20:0] status;
         logic [20:0] again;
         int started = 0;
         int withdrawn = 0;
         $display("%0t: sweeping resets (core %0b ring %0b test %0b) over a BIST start", $time, core, ring_side, test_side);
-        for (int k = -2; k < offsets; k += (k < 0) ? 1 : step) begin
+        for (int k = -2; k < offsets; k++) begin
             tap.abort = 0;
             fork
                 tap.bist_start();
@@ -1752,7 +1808,7 @@ module moraine_tb;
             if (test_side) after_sync(0);
             tap.reset_to_idle();
             bist_status(status);
-            #1000;
+            #3000;
             bist_status(again);
             if (core) begin
                 if (status !== 21'd0 || again !== 21'd0) fail($sformatf("offset %0d: BIST_STATUS 0x%06h then 0x%06h after a core reset", k, status, again));
@@ -1853,11 +1909,11 @@ module moraine_tb;
 
         // Each reset alone and all together over a ring write
         set_marks();
-        sweep_ring(1, 0, 0, 44, 3);
+        sweep_ring(1, 0, 0, 44);
         set_marks();
-        sweep_ring(0, 1, 0, 44, 3);
+        sweep_ring(0, 1, 0, 44);
         sweep_ring(0, 0, 1, 6);
-        sweep_ring(1, 1, 1, 12);
+        sweep_ring(1, 1, 1, 24);
     endtask
 
     task automatic test_resets_bist();
@@ -1887,10 +1943,10 @@ module moraine_tb;
         bist_status(status);
         if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after rst_n stopped BIST", status));
 
-        sweep_bist(1, 0, 0, 40, 3);
-        sweep_bist(0, 0, 1, 40, 3);
+        sweep_bist(1, 0, 0, 40);
+        sweep_bist(0, 0, 1, 40);
         sweep_bist(0, 1, 0, 3);
-        sweep_bist(1, 1, 1, 10);
+        sweep_bist(1, 1, 1, 20);
         check_settings("after the sweeps");
         set_integration(16, 1);
         run_slots(1, seed + 70);
@@ -1915,16 +1971,10 @@ module moraine_tb;
         $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
         start_up();
         $display("%0t: out of reset", $time);
-        // Run the tests that +test names, one after another where commas separate them
+        // Run the tests that +test names, one after another
         begin
             string names[$];
-            int from = 0;
-            for (int i = 0; i <= test.len(); i++) begin
-                if (i == test.len() || test[i] == ",") begin
-                    names.push_back(test.substr(from, i - 1));
-                    from = i + 1;
-                end
-            end
+            split_tests(test, names);
             foreach (names[n]) begin
                 if (names.size() > 1) $display("%0t: test %s", $time, names[n]);
                 case (names[n])
