@@ -83,8 +83,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=records +L=1 +sram_fault=2",
-      "+test=records +L=3 +sram_fault=3",
+      "+test=records +L=1 +sram_fault=2 +sram_fault_address=45",
+      "+test=records +L=3 +sram_fault=3 +sram_fault_address=166",
       "+test=stop",
       "+test=bands",
       "+test=config",

@@ -7,6 +7,7 @@ package moraine_model_pkg;
     localparam int RECORD_WORDS = 256;
     localparam int SPECTRUM = 128;
     localparam int BACKLOG_LIMIT = 16;
+    localparam int TILE_DEPTH = 4;
 
     // Ring status codes
     localparam int STATUS_OK = 0;
@@ -467,8 +468,17 @@ package moraine_model_pkg;
         int lane_count_high;
         result_record records[$];
 
+        // Stuck-at-0 bit of one tile entry, from a fault of a macro model, or band -1 for none
+        int stuck_band;
+        int stuck_entry;
+        int stuck_position;
+        int stuck_bit;
+        int stuck_changes;
+
         function new(model_settings settings, longint strobe_early, longint strobe_late);
             this.settings = settings;
+            stuck_band = -1;
+            stuck_changes = 0;
             this.strobe_early = strobe_early;
             this.strobe_late = strobe_late;
             period = longint'(settings.m) * SPECTRUM;
@@ -708,6 +718,12 @@ package moraine_model_pkg;
                         end
                     end
                     flagged_cells += $countones(flags.flags);
+
+                    // Read the stuck tile bit at the slot's position, which steps once a slot from 0
+                    if (b == stuck_band && n % TILE_DEPTH == stuck_position && powers.power[stuck_entry][stuck_bit]) begin
+                        powers.power[stuck_entry] -= longint'(1) << stuck_bit;
+                        if (!flags.flags[stuck_entry / 2]) stuck_changes++;
+                    end
                     reintegrate(powers, flags, values);
                 end
             end
@@ -759,8 +775,17 @@ package moraine_model_pkg;
         int incomplete_count[BANDS];
         int late_count[BANDS];
 
+        // Stuck tile bit that every run reads, and the unflagged values that it changed
+        int stuck_band;
+        int stuck_entry;
+        int stuck_position;
+        int stuck_bit;
+        int stuck_changes;
+
         function new();
             settings = new();
+            stuck_band = -1;
+            stuck_changes = 0;
             for (int b = 0; b < BANDS; b++) begin
                 blank[b] = new();
                 incomplete_count[b] = 0;
@@ -798,11 +823,16 @@ package moraine_model_pkg;
 
         function void start(longint strobe_early, longint strobe_late);
             run = new(settings.copy(), strobe_early, strobe_late);
+            run.stuck_band = stuck_band;
+            run.stuck_entry = stuck_entry;
+            run.stuck_position = stuck_position;
+            run.stuck_bit = stuck_bit;
         endfunction
 
         // Result records and counters of the run once every slot has ended
         function void finish(ref result_record expected[$]);
             run.finish();
+            stuck_changes += run.stuck_changes;
             foreach (run.records[i]) expected.push_back(run.records[i]);
             for (int b = 0; b < BANDS; b++) begin
                 if (run.settings.band_enable[b]) begin

@@ -129,8 +129,9 @@ module moraine_tb;
     end
     assign tap_pins.tdo = tdo;
 
-    // Stuck cell of the accumulator models, in bank 0
+    // Stuck cell of the accumulator models, in bank 0, and stuck bit of the tile models
     localparam int STUCK_ENTRY = 37;
+    localparam int TILE_STUCK_BIT = 5;
 
     // Bench state
     ring_driver_pkg::ring_driver ring;
@@ -650,12 +651,23 @@ module moraine_tb;
     endtask
 
     // First and last records after reset, after a stop and after BIST. A stuck cell of a tile macro may
-    // be given: it lies at an address that a depth of 4 never uses, so only BIST sees it.
+    // be given. At the model's own address, which a depth of 4 never uses, only BIST sees it. At an address
+    // of the D positions, re-integration reads it in every slot at that position, and the records must show
+    // it in the power of the channel and polarization that the address {position, channel} names.
     task automatic test_records();
         int l = 1;
         int fault = sram_fault_pkg::selected_bit();
+        int address = sram_fault_pkg::selected_address(-1);
         void'($value$plusargs("L=%d", l));
         if (fault >= 16 || (fault >= 0 && fault % 4 < 2)) fail($sformatf("records: FAIL bit %0d is not a tile macro, so the records would change", fault));
+        if (fault >= 0 && address >= 0 && address < TILE_DEPTH * CHANNELS) begin
+            model.stuck_band = fault / 4;
+            model.stuck_entry = 2 * (address % CHANNELS) + fault % 4 - 2;
+            model.stuck_position = address / CHANNELS;
+            model.stuck_bit = TILE_STUCK_BIT;
+            $display("records: tile entry of band %0d channel %0d %s at position %0d stuck at 0 in bit %0d", model.stuck_band, address % CHANNELS,
+                     (fault % 4 == 2) ? "V" : "H", model.stuck_position, TILE_STUCK_BIT);
+        end
         set_integration(16, l);
         $display("records: L = %0d after reset", l);
         run_slots(2 * l, seed + 1, 0, 3);
@@ -666,6 +678,10 @@ module moraine_tb;
         $display("records: after BIST");
         run_slots(2 * l, seed + 3, 900, 3);
         check_settings("after the runs");
+        if (model.stuck_band >= 0) begin
+            $display("records: the stuck tile bit changed %0d unflagged values", model.stuck_changes);
+            if (model.stuck_changes == 0) fail("records: the stuck tile bit changed no unflagged value, so the records cannot place it");
+        end
     endtask
 
     // Slot numbers past 255 with L = 10, which does not divide 256, so that the long-integration

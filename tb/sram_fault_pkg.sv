@@ -18,6 +18,13 @@ package sram_fault_pkg;
         return -1;
     endfunction
 
+    // Address of the stuck cell that +sram_fault_address gives, else the model's own
+    function automatic int selected_address(int own_address);
+        int value;
+        if ($value$plusargs("sram_fault_address=%d", value)) return value;
+        return own_address;
+    endfunction
+
     function automatic string lower(string text);
         string result = text;
         for (int i = 0; i < result.len(); i++) begin

@@ -27,6 +27,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     logic [31:0] memory [WORDS];
     logic faulty;
     int fail_bit;
+    int fault_address;
 
     // Fill with a pattern and pick the fault
     initial begin
@@ -43,13 +44,14 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         end
         fail_bit = sram_fault_pkg::fail_bit(path, sram_fault_pkg::KIND_1P_512X32);
         faulty = (sram_fault_pkg::selected_bit() == fail_bit);
+        fault_address = sram_fault_pkg::selected_address(FAULT_ADDRESS);
         sram_fault_pkg::macros_seen++;
-        if (faulty) $display("sram model: stuck-at-0 fault in %s (FAIL bit %0d)", path, fail_bit);
+        if (faulty) $display("sram model: stuck-at-0 fault in %s (FAIL bit %0d) at address %0d bit %0d", path, fail_bit, fault_address, FAULT_BIT);
     end
 
     function automatic logic [31:0] stored(logic [8:0] address);
         logic [31:0] value = memory[address];
-        if (faulty && int'(address) == FAULT_ADDRESS) value[FAULT_BIT] = 1'b0;
+        if (faulty && int'(address) == fault_address) value[FAULT_BIT] = 1'b0;
         return value;
     endfunction
 
