@@ -41,10 +41,11 @@ the condition on which its registers load. Both levels are rebuilt from the RTL 
 
 Plan your supply with release 2.1's power and drop. The register map, the ports and pins, the constraints in
 ``constraints/``, the scan chains' number, pins and lengths, and the behaviour at the block's ports are those
-of release 2.0, and the testbench of release 2.0 passes on release 2.1 unchanged. Inside the block, the
-partition's ``rpt_power`` and ``rpt_flags`` now hold their last entry while ``rpt_valid`` is low, and the BIST
-engines keep their reset state until their first start. Neither is visible at the block's ports in the
-bench's runs.
+of release 2.0, and the testbench of release 2.0 passes on release 2.1 unchanged. At the partition's ports,
+``rpt_power`` and ``rpt_flags[1:0]`` now hold their last entry while ``rpt_valid`` is low, as the interface
+document states, and ``rpt_flags[2]`` is valid only with ``rpt_valid``, as before. Inside the partition, the
+BIST engines keep their reset state until their first start. Neither change shows at the block's ports,
+since the top reads the reports only while they are valid.
 
 What you must replace: the top's GDS, netlist, LEF abstract and timing views, the partition's GDS, LEF
 abstract and timing views, and the parasitics of both levels. The SDC is unchanged. The clock tree now has a
@@ -55,8 +56,11 @@ State of release 2.1 (run r16): a clean clone with an empty build folder gives `
 levels with the power goals, and ``make checks``, ``make handoff`` (40 of 40 read back) and the top's extra
 DRC rules pass on that build. ``make release-checks`` fails: the partition's main bench alone catches 25 of
 30 mutants against the release bar of 85%, and the top's run fails only where it reads the partition's
-verdict. The testbench is locked in this release, so release 2.0 stays the signed-off release, and release
-2.1's views serve planning with its power and drop until it passes its release checks.
+verdict. The testbench is no longer locked. The interface document now gives the partition's port rules and
+its reset window, which the partition's bench checks in every cycle, and the partition's own bench is to
+become its main bench so that the partition is verified at its ports (run r17, in progress). Until release
+2.1 passes its release checks, release 2.0 stays the signed-off release, and release 2.1's views serve
+planning with its power and drop.
 
 Release 2.0
 -----------

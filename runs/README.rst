@@ -383,5 +383,16 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - gate simulation 24 of 24 at each level
+   * - r17 testbench of release 2.1, first step
+     - 824c840 (RTL and layout of run r16)
+     - rfi_band, moraine
+     - bench, coverage and mutants only (``--only``): top's main bench 27 of 30 and 20 of 20; partition's
+       main bench still 25 of 30 and 15 of 20; the partition's own bench not landed
+     - unchanged
+     - unchanged
+     - unchanged
+     - none
+     - 0
+     - top gate simulation 24 of 24 on run r16's netlists; port monitors in the partition's bench
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.
