@@ -223,8 +223,12 @@ optimization, since the simulator inlines every task into the process that calls
 ``fork`` of its own splits that process, and a scratch build of the same bench then took 2 min 38 s in
 all. Until that bench lands as the partition's main bench, the partition's release bar stays missed.
 
+CI: ``.ci/run`` in a fresh clone of commit dd105f1 with an empty HOME passed 11 of 11 steps in 1,170 s, with
+one compile of other work beside it on the machine. The partition's lane set the time (1,170 s) and the
+top's took 1,040 s.
+
 Not run in this step: ``make release-checks``, the record of the partition's power on its own workload, the
-clean run, ``make handoff`` and CI on these commits. The layout is unchanged: a clean clone of commit
+clean run and ``make handoff``. The layout is unchanged: a clean clone of commit
 ba73864 with an empty build folder rebuilt both levels with ``make backend-rfi_band backend-moraine
 THREADS=8`` in 4 min 29 s, and both final DEFs and the partition's final netlist equal the development
 build's byte for byte.
