@@ -212,6 +212,18 @@ as the partition's main bench, ``signoff run signoff/rfi_band.toml --only lock,d
 main bench alone, mutants 28 of 30 and 17 of 20 on both benches. The main bench alone still catches 25 of 30
 (83.3%) and 15 of 20 (75.0%), below the release bar at the partition, as in run r16.
 
+The top's bench as the partition's extra bench
+----------------------------------------------
+
+Sign-off's ``[[extra_bench]]`` has no ``instance`` key, so it was not clear that the top's bench could stay
+beside the partition once the partition's own bench is its main bench. A scratch configuration (not kept)
+with ``rfi_band_tb`` and the monitors as the main bench (``late``, ``rerun`` and ``bist``) and ``moraine_tb``
+with the top's RTL as an extra bench (``+test=workload``) was run with ``--only design,bench`` and ``--only
+design,coverage``. Both pass: the design check counts the main bench's three runs, the bench check finds
+``rfi_band`` once as ``rfi_band_tb.dut``, and the coverage check builds and runs the top's bench as its
+second bench (99.5% of lines and 96.3% of branches together, 98.5% and 94.6% by the main bench alone). The
+mutants check was not run on that form.
+
 Not landed and not run
 ----------------------
 
