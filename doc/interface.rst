@@ -178,8 +178,9 @@ Pulse blank
 
 ``pblank[B]`` goes high when a valid sample of band B has P above the band's ``PULSE_THRESHOLD``. If the
 channelizer launches such a sample at rising edge 0, ``pblank[B]`` is captured high at rising edge 4 and
-stays high for ``BLANK_HOLD`` further cycles after the last such sample. Blanking works whether or not the
-design is running, and ``pblank`` is low while ``rst_n`` is low.
+stays high through edge 4 + ``BLANK_HOLD`` after the launch of the last such sample, with the ``BLANK_HOLD``
+that applied to that sample, and is low at every other time. Blanking works whether or not the design is
+running, and ``pblank`` is low while ``rst_n`` is low.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -243,9 +244,10 @@ The node takes a request (RSP 0) with HOP 0 for itself. It passes every other pa
 by one in a request and unchanged in a response. A packet with HOP above 0 is always treated as a request and
 leaves one cycle after each of its bytes arrives. A packet with HOP 0 is held until its byte 1 shows whether
 it is a response, so a passing response, and bytes that follow it without an idle cycle, leave two cycles
-after they arrive. For a request that it takes, it sends
+after they arrive. A byte that the node takes at edge n of ``rng_clk`` is on ``rng_out_data`` from edge n, so the
+next node takes it at edge n + 1, or at edge n + 2 when it is held. For a request that it takes, it sends
 one response packet of seven consecutive bytes: HOP 0, WE and TARGET and ADDR copied, RSP 1, the status
-below, and DATA holding the read data, the written data, or zero after an error. The response starts at most
+below, and DATA holding the read data, the DATA of the write request, as sent, or zero after an error. The response starts at most
 40 ``rng_clk`` cycles after the request's last byte.
 
 .. list-table::
@@ -269,14 +271,16 @@ below, and DATA holding the read data, the written data, or zero after an error.
 
 The ring master keeps one request outstanding on the ring. A packet whose byte 0 reaches the node while it
 sends a response, or while its own request is still being served, is discarded whole. Discarded bytes still
-count for packet framing. BAD_ADDRESS takes precedence over CORE_RESET. After ``rng_rst_n`` rises, the node
+count for packet framing. BAD_ADDRESS takes precedence over REFUSED and CORE_RESET. After ``rng_rst_n`` rises, the node
 takes bytes from the third rising edge of ``rng_clk`` on. Reads of unmapped addresses return
 zero and writes to unmapped or read-only addresses are ignored, both with status OK, also while ``BUSY``.
+A write to a partition target, whatever its address, is a setting.
 
 Top registers (TARGET 0)
 ------------------------
 
-"Setting" in the access column means that a write while ``BUSY`` is refused with REFUSED.
+"Setting" in the access column means that a write while ``BUSY`` is refused with REFUSED. Bits outside a
+register's fields read zero.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +314,7 @@ Top registers (TARGET 0)
      - [3:0]
      - 0xF
      - setting
-     - Bands that take part in a run
+     - Bands that take part in a run. With 0, a run sends no record.
    * - 0x04
      - INTEGRATION
      - [10:0] M, [23:16] L
@@ -352,7 +356,7 @@ Top registers (TARGET 0)
      - [7:0]
      - 0
      - RO
-     - Number of the slot now filling
+     - Number of the slot now filling. After a run, the number of its last slot.
 
 Values outside the stated ranges give unspecified results.
 
@@ -434,11 +438,16 @@ A write to TARGET 1 writes the register in every partition. All writes to partit
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with two differences. ``tdo`` changes on the rising edge of ``tck``, half a
-cycle earlier than the standard asks, and is valid whenever the TAP is in Shift-IR or Shift-DR. Update-IR and
-Update-DR act on the rising edge that leaves the Update state, half a cycle later than the standard. Outside
-those states ``tdo`` is low. The instruction register is four bits and captures 0b0001. Test-Logic-Reset
-selects IDCODE.
+The TAP uses the state machine and instruction register of IEEE 1149.1 and has no boundary-scan register,
+so EXTEST and SAMPLE/PRELOAD select BYPASS. It also differs from the standard in these ways:
+
+* ``tdo`` changes on the rising edge of ``tck``, half a cycle earlier than the standard asks, and is valid
+  whenever the TAP is in Shift-IR or Shift-DR.
+* Outside those states ``tdo`` is low.
+* Update-IR and Update-DR act on the rising edge that leaves the Update state, half a cycle later than the
+  standard.
+
+The instruction register is four bits and captures 0b0001. Test-Logic-Reset selects IDCODE.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +545,8 @@ Samples and pulse blank
 
 The partition takes a sample at every edge with ``smp_valid`` high and ignores ``smp_first`` and ``smp_data``
 at the others. When edge n takes a valid sample with P above ``PULSE_THRESHOLD``, ``pblank`` is high from
-edge n + 2 through edge n + 2 + ``BLANK_HOLD``, and it is low at every other time. A write to
+edge n + 2. It stays high through edge n + 2 + ``BLANK_HOLD`` after the last such sample, with the
+``BLANK_HOLD`` that applied to that sample, and is low at every other time. A write to
 ``PULSE_THRESHOLD`` or ``BLANK_HOLD`` applies to the samples taken from the edge that takes the write.
 
 Register access

@@ -70,6 +70,7 @@ produces every slot, and the bands stay within 128 cycles of each other.
 A slot is complete when its boundary came from ``smp_first``, it holds exactly M spectra, and every
 spectrum in it holds exactly 128 valid samples (each ``smp_first`` comes after exactly 128 valid samples
 since the previous one, and the next boundary comes after exactly 128 valid samples of the last spectrum).
+The samples before the slot's boundary do not count against it.
 Otherwise it is incomplete: every channel of it is flagged, and ``INCOMPLETE_SLOTS`` counts it when it
 ends, the last slot of a run included.
 
@@ -98,7 +99,8 @@ Detector
 
 The port register captures each sample. The next stage forms I² and Q², and the stage after adds them to
 P and compares P with ``PULSE_THRESHOLD``. P² is formed from P in the stages that follow. The blank register is set by a valid sample whose P is above the
-threshold, and a counter then keeps it set for ``BLANK_HOLD`` more cycles after the last such sample. The
+threshold, and a counter, which each such sample reloads with the ``BLANK_HOLD`` that applies to it, then keeps it
+set for that many more cycles. The
 blank register drives ``pblank`` with no logic after it, which gives the four-cycle latency of the interface
 document.
 
@@ -362,8 +364,8 @@ before the reset ends, plus the release of the synchronizers.
      - What it does alone
    * - ``rst_n``
      - Every core register returns to its reset value. ``RUN``, ``BUSY`` and ``pblank`` go low, the result
-       halves are emptied and ``res_valid`` goes low. A running BIST stops and DONE, ACTIVE and FAIL are
-       cleared. While the ring node sees the core in reset it answers core accesses with CORE_RESET, and the
+       halves are emptied and ``res_valid`` goes low. A running BIST stops and DONE, REFUSED, ACTIVE and
+       FAIL are cleared. While the ring node sees the core in reset it answers core accesses with CORE_RESET, and the
        test port withdraws a pending BIST start.
    * - ``rng_rst_n``
      - The ring node returns to idle, packet framing restarts with the next valid byte and a response in
@@ -371,7 +373,7 @@ before the reset ends, plus the release of the synchronizers.
        and none is started by the reset.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and a pending BIST start is withdrawn. A BIST
-       run already accepted goes on, and its status can be read afterwards.
+       run already accepted goes on, and its status can be read afterwards. BIST_STATUS keeps its bits.
 
 Partition port budgets
 ----------------------
