@@ -182,12 +182,21 @@ module moraine_tb;
         stuck_word = -1;
         keep_samples = 0;
         sram_fault_pkg::enable_check = 0;
+        last_word_moved = '0;
 
+        // Drop the resets before the first clock edge, with test mode passing rst_n to the core
+        // A simulated asynchronous reset acts only on a falling edge, and a core synchronizer that starts low
+        // would pass none on. In silicon the low level resets every register at power-up.
+        test_mode = 1'b1;
+        rst_n = 1'b1;
+        rng_rst_n = 1'b1;
+        trst_n = 1'b1;
+        #1;
         rst_n = 1'b0;
         rng_rst_n = 1'b0;
         trst_n = 1'b0;
+        #1;
         test_mode = 1'b0;
-        last_word_moved = '0;
     end
 
     // Names of the tests that +test gives, where commas separate them

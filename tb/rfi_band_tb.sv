@@ -888,7 +888,7 @@ module rfi_band_tb;
         failures = 0;
         cycle = 0;
         run_number = 0;
-        rst_n = 1'b0;
+        rst_n = 1'b1;
         cfg_req = 1'b0;
         cfg_we = 1'b0;
         cfg_addr = 6'd0;
@@ -915,10 +915,16 @@ module rfi_band_tb;
         in_slot = 1'b0;
         $display("test %s, clk period %0.3f ns, tile depth %0d", test, period_ns, DEPTH);
 
-        // Release the power-up reset briefly so that the synchronizer clocks high, then reset again.
-        // A simulated asynchronous reset acts on its falling edge, and the synchronizer starts low.
+        // Drop the reset before the first clock edge, with test mode passing it to the core, then release it
+        // briefly so that the synchronizer clocks high, and reset again. A simulated asynchronous reset acts
+        // only on a falling edge, and the synchronizer may start low.
         sram_fault_pkg::enable_check = 0;
-        #100;
+        test_mode = 1'b1;
+        #1;
+        rst_n = 1'b0;
+        #1;
+        test_mode = 1'b0;
+        #98;
         rst_n = 1'b1;
         #120;
         rst_n = 1'b0;
