@@ -327,7 +327,8 @@ still holds the second background, and that is the value expected. A read that d
 expected sets the macro's FAIL bit. A partition tests S1, S2, V and H in that order and keeps the BIST
 enable high from before the first macro to after the last. Its run takes 31,258 cycles from ``bist_start``
 to ``bist_done``. The top tests the long-integration macro and then the result macro. The functional and BIST enables of a macro are held low from one cycle before to
-one cycle after each change of its BIST enable. March C- overwrites every memory, which is harmless because
+one cycle after each change of its BIST enable. At a core reset the enables fall at once and the BIST enable
+falls at the first ``clk`` edge in reset. March C- overwrites every memory, which is harmless because
 a run writes every entry before it reads it.
 
 Clocks and resets

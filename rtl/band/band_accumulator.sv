@@ -114,7 +114,6 @@ module band_accumulator (
     // S1 macro
     sram_2p_256x32 u_s1_memory (
         .clk            (clk),
-        .rst_n          (rst_n),
         .test_mode      (test_mode),
         .bist_hold      (bist_hold),
         .read_enable    (read_enable),
@@ -136,7 +135,6 @@ module band_accumulator (
     // S2 macro
     sram_2p_256x32 u_s2_memory (
         .clk            (clk),
-        .rst_n          (rst_n),
         .test_mode      (test_mode),
         .bist_hold      (bist_hold),
         .read_enable    (read_enable),

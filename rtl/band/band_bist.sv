@@ -146,7 +146,6 @@ module band_bist (
             acc_start <= 1'b0;
             tile_start <= 1'b0;
             bist_hold <= 1'b0;
-            bist_enable <= 1'b0;
             done <= 1'b0;
             fail <= '0;
         end else begin
@@ -163,7 +162,6 @@ module band_bist (
                 end
                 GUARD_ON: begin
                     state <= TEST_S1;
-                    bist_enable <= 1'b1;
                     acc_start <= 1'b1;
                 end
                 TEST_S1: begin
@@ -191,7 +189,6 @@ module band_bist (
                     if (tile_finished) begin
                         state <= GUARD_OFF;
                         fail[3] <= tile_fail;
-                        bist_enable <= 1'b0;
                         guard_count <= 1'b0;
                     end
                 end
@@ -207,6 +204,19 @@ module band_bist (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Clear the BIST enable at the first edge in reset
+    // The memory enables fall at once with the reset, so the BIST enable falls an edge later and never
+    // changes next to an access, as the macros require.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_enable <= 1'b0;
+        end else if (state == GUARD_ON) begin
+            bist_enable <= 1'b1;
+        end else if ((state == TEST_H) && tile_finished) begin
+            bist_enable <= 1'b0;
         end
     end
 

@@ -179,7 +179,6 @@ module band_drain #(
     // Tile macros
     sram_1p_512x32 u_tile_v (
         .clk                (clk),
-        .rst_n              (rst_n),
         .test_mode          (test_mode),
         .bist_hold          (bist_hold),
         .enable             (tile_v_enable),
@@ -196,7 +195,6 @@ module band_drain #(
 
     sram_1p_512x32 u_tile_h (
         .clk                (clk),
-        .rst_n              (rst_n),
         .test_mode          (test_mode),
         .bist_hold          (bist_hold),
         .enable             (tile_h_enable),

@@ -1,7 +1,6 @@
 // Single-port 512x64 SRAM wrapper
 module sram_1p_512x64 (
     input  logic        clk,
-    input  logic        rst_n,
     input  logic        test_mode,
     input  logic        bist_hold,
 
@@ -54,16 +53,21 @@ module sram_1p_512x64 (
         read_data <= dout;
     end
 
-    // Check no access one cycle around a BIST enable change
-    // A core reset drops the BIST enable at once, so the check rests while it lasts and for two cycles
-    // after, until the sampled history is real.
+    // Check no access one cycle around a BIST enable change, in reset too
+    // The history before the first edge is unknown, so at power-up the checks rely on the reset, which
+    // holds every enable low.
     property quiet_at_bist_change;
-        @(posedge clk) disable iff (!rst_n) ($past(rst_n) && $past(rst_n, 2) && (bist_enable != $past(bist_enable))) |-> !$past(any_enable) && !any_enable;
+        @(posedge clk) (bist_enable != $past(bist_enable)) |-> !any_enable;
     endproperty
     assert property (quiet_at_bist_change);
 
+    property quiet_before_bist_change;
+        @(posedge clk) any_enable |=> (bist_enable == $past(bist_enable));
+    endproperty
+    assert property (quiet_before_bist_change);
+
     property quiet_after_bist_change;
-        @(posedge clk) disable iff (!rst_n) ($past(rst_n, 2) && $past(rst_n, 3) && ($past(bist_enable) != $past(bist_enable, 2))) |-> !any_enable;
+        @(posedge clk) (bist_enable != $past(bist_enable)) |=> !any_enable;
     endproperty
     assert property (quiet_after_bist_change);
 

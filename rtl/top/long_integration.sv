@@ -349,7 +349,6 @@ module long_integration (
 
     sram_1p_512x64 u_memory (
         .clk                (clk),
-        .rst_n              (rst_n),
         .test_mode          (test_mode),
         .bist_hold          (bist_hold),
         .enable             (memory_enable),

@@ -256,7 +256,6 @@ module result_buffer (
 
     sram_1p_512x64 u_memory (
         .clk                (clk),
-        .rst_n              (rst_n),
         .test_mode          (test_mode),
         .bist_hold          (bist_hold),
         .enable             (memory_enable),

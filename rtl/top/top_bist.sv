@@ -107,7 +107,6 @@ module top_bist (
         if (!rst_n) begin
             top_state <= TOP_IDLE;
             bist_hold <= 1'b0;
-            bist_enable <= 1'b0;
             macro_select <= 1'b0;
             top_finished <= 1'b0;
             top_fail <= 2'd0;
@@ -123,7 +122,6 @@ module top_bist (
                 end
                 TOP_ENABLE: begin
                     top_state <= TOP_START;
-                    bist_enable <= 1'b1;
                 end
                 TOP_START: begin
                     top_state <= TOP_WAIT;
@@ -136,7 +134,6 @@ module top_bist (
                             macro_select <= 1'b1;
                         end else begin
                             top_state <= TOP_RELEASE;
-                            bist_enable <= 1'b0;
                         end
                     end
                 end
@@ -152,6 +149,19 @@ module top_bist (
                     top_state <= TOP_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Clear the BIST enable at the first edge in reset
+    // The memory enables fall at once with the reset, so the BIST enable falls an edge later and never
+    // changes next to an access, as the macros require.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_enable <= 1'b0;
+        end else if (top_state == TOP_ENABLE) begin
+            bist_enable <= 1'b1;
+        end else if ((top_state == TOP_WAIT) && engine_done && !engine_busy && macro_select) begin
+            bist_enable <= 1'b0;
         end
     end
 
