@@ -690,7 +690,7 @@ Where requests meet
      - The write wins, and the read waits a cycle
    * - Result halves
      - New record while no half is empty
-     - While running, the record is dropped whole and counted. While stopping, ``rei_ready`` is held low until a half is empty.
+     - ``rei_ready`` is held low for the bands that would open it until a half is empty. While running with both halves holding complete records that wait for the east stream, the record is dropped whole and counted instead.
    * - Ring request and core reset
      - Access in the same cycles as ``rst_n`` falls
      - Either the normal answer or CORE_RESET. An access is never performed twice and never invented.

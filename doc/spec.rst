@@ -282,8 +282,11 @@ its own slots.
 
 The result buffer tells a band's records apart by a two-bit tag, so the bands must stay within three records
 of each other. A band whose next value would open a record while it has already completed three records more
-than another enabled band waits until that band catches up. This happens only during an overload (see late
-slots), because in normal operation every band leaves each slot within a slot of the others.
+than another enabled band waits until that band catches up. A band leaves slot n once the fused flags of
+slots n to n + Wt have arrived, so in normal operation bands with the same Wt leave each slot within a slot of
+each other, and a band with a larger Wt leaves it later by up to the difference in slots. The hold on the
+result halves below then keeps every band within two records of the last, and the three-record hold acts
+only when records are dropped or during an overload (see late slots).
 
 Result buffer and east stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,10 +296,11 @@ handover writes the V or the H half of word (band, channel) with the memory's bi
 to 8 bits) and sum shifted right by ``OUTPUT_SHIFT`` (saturated to 24 bits). A record is complete when every
 enabled band has handed over its 128 values. The east stream then sends the half, with zero for the words
 of disabled bands, and the half is empty again after word 255 has moved. A record's first handover is the first value at position L − 1 of any enabled band, and the
-record needs an empty half then. If there is none, the record is dropped whole and ``DROPPED_RECORDS`` counts it while
-``RUN`` is set. While the design is stopping, the top instead holds ``rei_ready`` low for each band whose
-next value would be that handover, until a half is empty, so no complete record is lost at a stop. Other
-bands go on. A record is dropped at most once.
+record needs an empty half then. If there is none, the top holds ``rei_ready`` low for each band whose next
+value would be that handover, until a half is empty. Other bands go on. While ``RUN`` is set and both halves
+hold complete records that wait for the east stream, the record is dropped whole instead, and
+``DROPPED_RECORDS`` counts it. Records are therefore dropped only when the east stream falls behind, and
+none at a stop. A record is dropped at most once.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~

@@ -23,6 +23,7 @@ module long_integration (
 
     input  logic [3:0]       record_open,
     input  logic             half_free,
+    input  logic             halves_full,
     output logic             open_valid,
     output logic [1:0]       open_tag,
 
@@ -147,7 +148,8 @@ module long_integration (
 
     // Hold a band that would open a record three records ahead of another enabled band
     // Record tags have two bits, so a band further ahead would reuse the tag of a record still open.
-    // Bands drift apart only when overloaded slots leave short in some bands and whole in others.
+    // Bands drift apart when their time widening differs, or when overloaded slots leave short in some bands
+    // and whole in others.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             ahead[b] = 1'b0;
@@ -159,12 +161,16 @@ module long_integration (
         end
     end
 
+    // Hold a record's first handover until a result half is empty
+    // While running, the record is dropped instead only when both halves hold complete records that wait
+    // for the east stream. A half that is still filling is completed by bands that lag, whose handovers go
+    // to records already open.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             at_last[b] = (position[b] == last_position);
             at_first[b] = (position[b] == 8'd0);
             first_handover[b] = at_last[b] && (word_chan[b] == 6'd0) && !word_pol[b];
-            held[b] = first_handover[b] && (ahead[b] || (!running && !record_open[record_tag[b]] && !half_free));
+            held[b] = first_handover[b] && (ahead[b] || (!record_open[record_tag[b]] && !half_free && !(running && halves_full)));
         end
     end
 

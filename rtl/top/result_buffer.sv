@@ -15,6 +15,7 @@ module result_buffer (
     input  logic [1:0]  open_tag,
     output logic [3:0]  record_open,
     output logic        half_free,
+    output logic        halves_full,
 
     input  logic        handover_valid,
     input  logic [1:0]  handover_band,
@@ -100,6 +101,7 @@ module result_buffer (
     logic             read_last_0;
 
     assign half_free = |half_empty;
+    assign halves_full = &half_full;
     assign free_half = !half_empty[0];
 
     // Scale the sum and saturate both fields

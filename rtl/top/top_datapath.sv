@@ -63,6 +63,7 @@ module top_datapath (
 
     logic [3:0]       record_open;
     logic             half_free;
+    logic             halves_full;
     logic             open_valid;
     logic [1:0]       open_tag;
     logic             handover_valid;
@@ -142,6 +143,7 @@ module top_datapath (
         .rei_flag           (rei_flag),
         .record_open        (record_open),
         .half_free          (half_free),
+        .halves_full        (halves_full),
         .open_valid         (open_valid),
         .open_tag        (open_tag),
         .handover_valid     (handover_valid),
@@ -175,6 +177,7 @@ module top_datapath (
         .open_tag        (open_tag),
         .record_open        (record_open),
         .half_free          (half_free),
+        .halves_full        (halves_full),
         .handover_valid     (handover_valid),
         .handover_band      (handover_band),
         .handover_chan      (handover_chan),
