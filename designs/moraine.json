@@ -86,7 +86,7 @@
       "+test=records +L=1 +sram_fault=2 +sram_fault_address=45",
       "+test=records +L=3 +sram_fault=3 +sram_fault_address=166",
       "+test=stop",
-      "+test=bands",
+      "+test=bands,widen",
       "+test=config",
       "+test=bist",
       "+test=bist +sram_fault=9",

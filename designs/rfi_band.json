@@ -65,7 +65,7 @@
       "+test=records +L=1 +sram_fault=2",
       "+test=records +L=3 +sram_fault=3",
       "+test=stop",
-      "+test=bands",
+      "+test=bands,widen",
       "+test=config",
       "+test=bist",
       "+test=bist +sram_fault=9",

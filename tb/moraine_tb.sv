@@ -145,6 +145,7 @@ module moraine_tb;
     int matched;
     int last_matched_index;
     int dropped_seen;
+    int first_dropped;
     longint blank_check_from;
     int reset_cycles;
     realtime reset_start_time;
@@ -175,6 +176,7 @@ module moraine_tb;
         reset_cycles = 0;
         matched = 0;
         dropped_seen = 0;
+        first_dropped = -1;
         blank_check_from = 1 << 30;
         blank_latency_worst = 0;
         blank_events = 0;
@@ -216,6 +218,7 @@ module moraine_tb;
             "silent_stop": return 2_400_000;
             "backpressure": return 700_000;
             "wrap": return 1_800_000;
+            "widen": return 800_000;
             default: return 6_000_000;
         endcase
     endfunction
@@ -486,6 +489,7 @@ module moraine_tb;
                 end
                 if (skip < expected.size()) begin
                     $display("sink: %0d record(s) dropped before record %0d", skip, expected[skip].index);
+                    if (first_dropped < 0) first_dropped = expected[0].index;
                     repeat (skip) void'(expected.pop_front());
                     dropped_seen += skip;
                     difference = -1;
@@ -515,6 +519,8 @@ module moraine_tb;
         end
         if (expected.size() > 0) begin
             if (allow_drops) begin
+                $display("sink: %0d record(s) dropped from record %0d on", expected.size(), expected[0].index);
+                if (first_dropped < 0) first_dropped = expected[0].index;
                 dropped_seen += expected.size();
                 expected.delete();
             end else begin
@@ -544,8 +550,7 @@ module moraine_tb;
     endtask
 
     // Thresholds that flag pulses and tones in part of the cells. Wt differs by at most one slot between
-    // bands: a record lasts from the handover of the band with the smallest Wt to that of the largest, and
-    // with L = 1 a spread of two slots needs three result halves, which drops records by design.
+    // bands here, and the widen test takes a spread of two.
     task automatic set_flagging(bit widest = 0);
         int shift [4] = '{0, 2, 5, 9};
         int hold [4] = '{0, 3, 7, 1};
@@ -710,8 +715,9 @@ module moraine_tb;
         run_slots(4, seed + 12);
         check_settings("after the stops");
 
-        // Bands that leave two slots apart keep three records in flight with L = 1, so records may drop
-        // while running, but the stop must still deliver the last one and clear BUSY
+        // Bands that leave two slots apart keep three records open with L = 1. This part checks that the stop
+        // delivers the last record and clears BUSY and that DROPPED_RECORDS counts every record missing,
+        // and the widen test checks that none is missing.
         reg_write(0, TOP_BAND_ENABLE, 32'hF);
         set_integration(16, 1);
         reg_write(1, BAND_WIDEN, 32'h0);
@@ -1067,6 +1073,85 @@ module moraine_tb;
         // RUN clears the count
         dropped_seen = 0;
         run_slots(2, seed + 51);
+    endtask
+
+    // Wt of 2 in band 0 and of 0 in the other bands, with L = 1. The other bands hand a record over as
+    // soon as its slot is fused, and band 0 two slots later, so three records are open at a time.
+    localparam int WIDEN_SLOTS = 9;
+    localparam int WIDEN_HELD_SLOTS = 6;
+    localparam int WIDEN_PHASE [4] = '{0, 11, 23, 37};
+
+    // Reset the core, then set L = 1 and WIDEN of band 0 and leave every other setting at its reset value
+    task automatic widen_from_reset();
+        int status;
+        logic [31:0] value;
+        pulse_resets(1, 0, 0);
+        for (int tries = 0; tries < 8; tries++) begin
+            access(0, 0, TOP_ID, 32'd0, status, value);
+            if (status != STATUS_CORE_RESET) break;
+        end
+        if (status != STATUS_OK || value !== DESIGN_ID) fail($sformatf("widen: ID 0x%08h with status %0d after rst_n", value, status));
+        reg_write(0, TOP_INTEGRATION, 32'h0001_0010);
+        reg_write(4, BAND_WIDEN, 32'h0000_0002);
+
+        // Give each band its own phase within a spectrum
+        source.clear_scenario();
+        for (int b = 0; b < 4; b++) begin
+            source.gap_at[b].push_back(0);
+            source.gap_length[b].push_back(WIDEN_PHASE[b]);
+        end
+    endtask
+
+    task automatic test_widen();
+        logic [31:0] value;
+
+        // Run nine slots with the east stream ready in every cycle. No half is then ever taken by a
+        // record that waits for the east stream, so every record must come out.
+        widen_from_reset();
+        check_settings("widen: after rst_n and the two writes");
+        $display("%0t: widen: %0d slots, Wt 2 in band 0 and 0 in bands 1 to 3, east stream ready", $time, WIDEN_SLOTS);
+        dropped_seen = 0;
+        first_dropped = -1;
+        start_run(seed + 120, 0, 0);
+        stop_run(WIDEN_SLOTS - 1);
+        finish_run(1, -1);
+        reg_read(0, TOP_DROPPED_RECORDS, value);
+        $display("widen: %0d of %0d records left the east stream, DROPPED_RECORDS %0d", checked.size(), checked.size() + dropped_seen, value);
+        if (dropped_seen != 0) fail($sformatf("widen: %0d of %0d records missing with res_ready high, first is record %0d", dropped_seen, checked.size() + dropped_seen, first_dropped));
+        else if (checked.size() != WIDEN_SLOTS) fail($sformatf("widen: %0d records, expected %0d", checked.size(), WIDEN_SLOTS));
+        if (value != 0) fail($sformatf("widen: DROPPED_RECORDS %0d with res_ready high, expected 0", value));
+        source.clear_scenario();
+
+        // Hold the east stream from the rise of RUN. The halves keep records 0 and 1, and every later record
+        // is dropped at its first handover while RUN is set, so with L = 1 DROPPED_RECORDS is two less than
+        // the slots handed over. Bands 1 to 3 hand slot n over about 600 cycles after it ends, and slot n + 1
+        // not before it ends, so a read 12 spectra into slot 4 finds slots 0 to 3 handed over.
+        widen_from_reset();
+        $display("%0t: widen: %0d slots with the east stream held from the rise of RUN", $time, WIDEN_HELD_SLOTS);
+        dropped_seen = 0;
+        first_dropped = -1;
+        last_matched_index = -1;
+        sink.hold_low = 1;
+        start_run(seed + 121, 0, 0);
+        while (source.grid < (4 * 16 + 12) * 128) @(posedge clk);
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd2, "widen: DROPPED_RECORDS in slot 4 with the east stream held");
+
+        // Clear RUN 12 spectra into slot 5, after the handover of slot 4. The record of slot 5 is handed over
+        // while stopping, so it waits for a half and is not dropped.
+        stop_run(WIDEN_HELD_SLOTS - 1, 12);
+        while (!model.run.finished()) @(posedge clk);
+        cycles(3000);
+        if (sink.words != 0 || sink.records.size() != 0) fail("widen: words left the east stream while res_ready was low");
+        sink.hold_low = 0;
+        finish_run(1, -1);
+        reg_read(0, TOP_DROPPED_RECORDS, value);
+        $display("widen: %0d records left the east stream after the hold, %0d missing from record %0d, last record %0d, DROPPED_RECORDS %0d",
+                 checked.size(), dropped_seen, first_dropped, last_matched_index, value);
+        if (checked.size() != 3 || dropped_seen != WIDEN_HELD_SLOTS - 3 || first_dropped != 2 || last_matched_index != WIDEN_HELD_SLOTS - 1) begin
+            fail($sformatf("widen: records 0, 1 and %0d expected after the hold", WIDEN_HELD_SLOTS - 1));
+        end
+        if (int'(value) != WIDEN_HELD_SLOTS - 3) fail($sformatf("widen: DROPPED_RECORDS %0d after the hold, expected %0d", value, WIDEN_HELD_SLOTS - 3));
+        source.clear_scenario();
     endtask
 
     // Overload of the long integration, with M below the specified range and all four bands enabled. The
@@ -2008,6 +2093,7 @@ module moraine_tb;
                     "overload": test_overload();
                     "silent_stop": test_silent_stop();
                     "wrap": test_wrap();
+                    "widen": test_widen();
                     default: fail($sformatf("unknown test %s", names[n]));
                 endcase
             end
