@@ -88,7 +88,7 @@
       "+test=stop",
       "+test=bands,widen",
       "+test=config",
-      "+test=bist",
+      "+test=bist,bist_reset",
       "+test=bist +sram_fault=9",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=overload,silent_stop +sram_fault=0 +verilator+rand+reset+2 +verilator+seed+9",

@@ -183,6 +183,9 @@ module moraine_tb;
         measure_latency = 0;
         stuck_word = -1;
         keep_samples = 0;
+
+        // Keep the SRAM models' enable check off until the power-up reset has acted. The start state may be
+        // random, and a BIST enable that starts high falls at that reset.
         sram_fault_pkg::enable_check = 0;
 
         rst_n = 1'b0;
@@ -219,6 +222,7 @@ module moraine_tb;
             "backpressure": return 700_000;
             "wrap": return 1_800_000;
             "widen": return 800_000;
+            "bist_reset": return 400_000;
             default: return 6_000_000;
         endcase
     endfunction
@@ -335,10 +339,7 @@ module moraine_tb;
 
     // Hold the chosen resets low together for length_ns
     task automatic pulse_resets(bit core, bit ring_side, bit test_side, real length_ns = 200.0);
-        if (core) begin
-            sram_fault_pkg::enable_check = 0;
-            rst_n = 1'b0;
-        end
+        if (core) rst_n = 1'b0;
         if (ring_side) rng_rst_n = 1'b0;
         if (test_side) trst_n = 1'b0;
         if (core) begin
@@ -352,15 +353,7 @@ module moraine_tb;
         if (core) rst_n = 1'b1;
         if (ring_side) rng_rst_n = 1'b1;
         if (test_side) trst_n = 1'b1;
-        if (core) begin
-            blank_check_from = cycle + 12;
-            fork
-                begin
-                    cycles(6);
-                    sram_fault_pkg::enable_check = 1;
-                end
-            join_none
-        end
+        if (core) blank_check_from = cycle + 12;
     endtask
 
     // Wait for the third rising edge after a release: the synchronizer holds the domain for two
@@ -380,6 +373,7 @@ module moraine_tb;
         trst_n = 1'b1;
         #120;
         pulse_resets(1, 1, 1);
+        sram_fault_pkg::enable_check = 1;
         ring.armed = 1;
         sink.armed = 1;
         sink.hold_low = 0;
@@ -1037,6 +1031,47 @@ module moraine_tb;
             if (status !== 21'b001) fail($sformatf("BIST_STATUS 0x%06h after a run with trst_n", status));
             run_slots(2, seed + 41);
         end
+    endtask
+
+    // Core reset late in a BIST run, when every partition's engine is on its V macro and the top's on the
+    // result macro. The macro enables must stay low in the cycles around the fall of each BIST enable, so
+    // the SRAM models' check stays armed. The reset stops the run and clears DONE, ACTIVE and FAIL.
+    localparam longint BIST_RESET_CYCLES = 16_000;
+
+    task automatic test_bist_reset();
+        logic [20:0] status;
+        logic [31:0] value;
+        longint started;
+        pulse_resets(1, 0, 0);
+        first_access(1);
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("bist reset: BIST_STATUS 0x%06h after rst_n", status));
+
+        // Start BIST and reset the core between two clk edges, 16,000 cycles into the run
+        $display("%0t: bist reset: BIST start", $time);
+        tap.bist_start();
+        started = cycle;
+        #3000;
+        bist_status(status);
+        if (status !== 21'b100) fail($sformatf("bist reset: BIST_STATUS 0x%06h after an accepted start", status));
+        while (cycle < started + BIST_RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        $display("%0t: bist reset: rst_n falls %0d cycles after the start", $time, cycle - started);
+        pulse_resets(1, 0, 0);
+        first_access(1);
+
+        // Check that the run has stopped and stays stopped
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("bist reset: BIST_STATUS 0x%06h after rst_n stopped BIST", status));
+        read_status(value);
+        if (value[3:0] !== 4'b0000) fail($sformatf("bist reset: STATUS 0x%01h after rst_n stopped BIST", value[3:0]));
+        #20000;
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("bist reset: BIST_STATUS 0x%06h 20 us after rst_n stopped BIST", status));
+
+        // Run slots through every macro that BIST left
+        set_integration(16, 1);
+        run_slots(1, seed + 72);
     endtask
 
     // Back-pressure that drops records while running and none at a stop. With Wt = 0 and L = 1 the record
@@ -1974,7 +2009,6 @@ module moraine_tb;
         // Long core reset: the node answers CORE_RESET and changes nothing
         set_marks();
         rst_n = 1'b0;
-        sram_fault_pkg::enable_check = 0;
         model.core_reset();
         cycles(20);
         if (pblank !== 4'b0 || res_valid !== 1'b0) fail("pblank or res_valid high in a core reset");
@@ -1984,7 +2018,6 @@ module moraine_tb;
         rst_n = 1'b1;
         blank_check_from = cycle + 12;
         cycles(8);
-        sram_fault_pkg::enable_check = 1;
         check_settings("after a long core reset");
 
         // An access in the first cycle after each reset alone
@@ -2023,13 +2056,11 @@ module moraine_tb;
 
         // Core reset held while a BIST start is asked for
         rst_n = 1'b0;
-        sram_fault_pkg::enable_check = 0;
         model.core_reset();
         tap.bist_start();
         #2000;
         rst_n = 1'b1;
         cycles(8);
-        sram_fault_pkg::enable_check = 1;
         #3000;
         bist_status(status);
         if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after a start during a core reset", status));
@@ -2094,6 +2125,7 @@ module moraine_tb;
                     "silent_stop": test_silent_stop();
                     "wrap": test_wrap();
                     "widen": test_widen();
+                    "bist_reset": test_bist_reset();
                     default: fail($sformatf("unknown test %s", names[n]));
                 endcase
             end

@@ -10,6 +10,7 @@ module rfi_band_tb;
     localparam int HOLD = 3;
     localparam int BIST_CYCLES = 31258;
     localparam int BIST_TOLERANCE = 3;
+    localparam int BIST_RESET_CYCLES = 16000;
     localparam int BACKLOG_LIMIT = 16;
     localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -854,7 +855,30 @@ module rfi_band_tb;
         if (bist_done !== 1'b1) fail($sformatf("%s: bist_done fell before the next start", what));
     endtask
 
-    // Memory BIST: clean or with the selected fault, a restart, and test mode
+    // Core reset a number of cycles after a BIST start, with the SRAM models' enable check armed. The
+    // reset falls between two clk edges and lasts 200 ns, and it stops the run with bist_done and bist_fail
+    // low.
+    task automatic bist_core_reset(int after);
+        @(negedge clk);
+        bist_start = 1'b1;
+        @(negedge clk);
+        bist_start = 1'b0;
+        wait_cycles(after - 1);
+        $display("%0.0f ns: rst_n falls %0d cycles after bist_start", $realtime, after);
+        blank_check = 1'b0;
+        rst_n = 1'b0;
+        #200.0;
+        rst_n = 1'b1;
+        wait_cycles(8);
+        if (bist_done !== 1'b0 || bist_fail !== 4'b0000) fail($sformatf("bist_done %b and bist_fail %b after a core reset in BIST", bist_done, bist_fail));
+
+        // Check the reset values and set the pulse detector again
+        check_registers();
+        wait_cycles(2000);
+        if (bist_done !== 1'b0 || bist_fail !== 4'b0000) fail($sformatf("bist_done %b and bist_fail %b 2,000 cycles after a core reset in BIST", bist_done, bist_fail));
+    endtask
+
+    // Memory BIST: clean or with the selected fault, a restart, test mode and a core reset in a run
     task automatic test_bist();
         int fault = sram_fault_pkg::selected_bit();
         logic [3:0] expected = (fault >= 0 && fault < 4) ? 4'(1 << fault) : 4'b0000;
@@ -869,6 +893,12 @@ module rfi_band_tb;
         test_mode = 1'b0;
         wait_cycles(4);
         if (bist_done !== 1'b1) fail("bist_done lost when test mode fell");
+
+        // Reset the partition in the March of its V macro, then run in full
+        if (fault < 0) begin
+            bist_core_reset(BIST_RESET_CYCLES);
+            bist_run(expected, "after a core reset in BIST");
+        end
     endtask
 
     // Watchdog
@@ -916,7 +946,9 @@ module rfi_band_tb;
         $display("test %s, clk period %0.3f ns, tile depth %0d", test, period_ns, DEPTH);
 
         // Release the power-up reset briefly so that the synchronizer clocks high, then reset again.
-        // A simulated asynchronous reset acts on its falling edge, and the synchronizer starts low.
+        // A simulated asynchronous reset acts on its falling edge, and the synchronizer starts low. The
+        // SRAM models' enable check stays off until that reset has acted, because the start state may be
+        // random and a BIST enable that starts high falls at the reset.
         sram_fault_pkg::enable_check = 0;
         #100;
         rst_n = 1'b1;

@@ -5,7 +5,7 @@ package sram_fault_pkg;
     localparam int KIND_1P_512X32 = 1;
     localparam int KIND_1P_512X64 = 2;
 
-    // Enable check, cleared by the bench around core resets
+    // Enable check, off only until the power-up reset has acted
     bit enable_check = 1;
 
     // Number of macro models that reported their FAIL bit
