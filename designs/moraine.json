@@ -86,9 +86,9 @@
       "+test=records +L=1 +sram_fault=2 +sram_fault_address=45",
       "+test=records +L=3 +sram_fault=3 +sram_fault_address=166",
       "+test=stop",
-      "+test=bands",
+      "+test=bands,widen",
       "+test=config",
-      "+test=bist",
+      "+test=bist,bist_reset",
       "+test=bist +sram_fault=9",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=overload,silent_stop +sram_fault=0 +verilator+rand+reset+2 +verilator+seed+9",
