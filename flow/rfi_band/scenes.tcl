@@ -66,16 +66,18 @@ proc widen_macro_hold {} {
     }
 }
 
-# Ask more setup margin at the tester's multipliers
+# Ask more setup margin at the tester's multipliers and kurtosis compare
 # The flat check reads the kit's Liberty on extracted wires, and there the stage-1 partial products and the
 # kurtosis product came out 0.30 to 0.33 ns slower than in the flow platform's copy of the library that
 # sign-off reads. The flat target is +0.30 ns. Synthesis also maps the kurtosis product's first stages to
 # size-1 cells with fanouts of four to seven, which repair at the partition's own margin leaves alone.
+# The compare of the product with its bounds, which ends in the report flags, is as long and as slow.
 # Only the repairs see this uncertainty; views and sign-off keep the clock's own.
 proc widen_product_setup {} {
     set patterns {
         u_tester.s1_cross* u_tester.s1_high_square* u_tester.s1_low_square*
         u_tester.s2_high_scaled* u_tester.s2_low_scaled* u_tester.high_partial* u_tester.low_partial*
+        u_tester.rpt_flags*
     }
     set registers [get_cells -quiet $patterns]
     if {[llength $registers] == 0} {
@@ -87,5 +89,5 @@ proc widen_product_setup {} {
         set_clock_uncertainty -setup 0.90 $clock_pins
     }
     set_mode func
-    puts "widen_product_setup: 0.90 ns of setup uncertainty at [llength $clock_pins] multiplier registers"
+    puts "widen_product_setup: 0.90 ns of setup uncertainty at [llength $clock_pins] multiplier and flag registers"
 }
