@@ -145,6 +145,7 @@ module moraine_tb;
     int matched;
     int last_matched_index;
     int dropped_seen;
+    int first_dropped;
     longint blank_check_from;
     int reset_cycles;
     realtime reset_start_time;
@@ -175,19 +176,32 @@ module moraine_tb;
         reset_cycles = 0;
         matched = 0;
         dropped_seen = 0;
+        first_dropped = -1;
         blank_check_from = 1 << 30;
         blank_latency_worst = 0;
         blank_events = 0;
         measure_latency = 0;
         stuck_word = -1;
         keep_samples = 0;
-        sram_fault_pkg::enable_check = 0;
 
+        // Keep the SRAM models' enable check off until the power-up reset has acted. The start state may be
+        // random, and a BIST enable that starts high falls at that reset.
+        sram_fault_pkg::enable_check = 0;
+        last_word_moved = '0;
+
+        // Drop the resets before the first clock edge, with test mode passing rst_n to the core
+        // A simulated asynchronous reset acts only on a falling edge, and a core synchronizer that starts low
+        // would pass none on. In silicon the low level resets every register at power-up.
+        test_mode = 1'b1;
+        rst_n = 1'b1;
+        rng_rst_n = 1'b1;
+        trst_n = 1'b1;
+        #1;
         rst_n = 1'b0;
         rng_rst_n = 1'b0;
         trst_n = 1'b0;
+        #1;
         test_mode = 1'b0;
-        last_word_moved = '0;
     end
 
     // Names of the tests that +test gives, where commas separate them
@@ -216,6 +230,8 @@ module moraine_tb;
             "silent_stop": return 2_400_000;
             "backpressure": return 700_000;
             "wrap": return 1_800_000;
+            "widen": return 800_000;
+            "bist_reset": return 400_000;
             default: return 6_000_000;
         endcase
     endfunction
@@ -332,10 +348,7 @@ module moraine_tb;
 
     // Hold the chosen resets low together for length_ns
     task automatic pulse_resets(bit core, bit ring_side, bit test_side, real length_ns = 200.0);
-        if (core) begin
-            sram_fault_pkg::enable_check = 0;
-            rst_n = 1'b0;
-        end
+        if (core) rst_n = 1'b0;
         if (ring_side) rng_rst_n = 1'b0;
         if (test_side) trst_n = 1'b0;
         if (core) begin
@@ -349,15 +362,7 @@ module moraine_tb;
         if (core) rst_n = 1'b1;
         if (ring_side) rng_rst_n = 1'b1;
         if (test_side) trst_n = 1'b1;
-        if (core) begin
-            blank_check_from = cycle + 12;
-            fork
-                begin
-                    cycles(6);
-                    sram_fault_pkg::enable_check = 1;
-                end
-            join_none
-        end
+        if (core) blank_check_from = cycle + 12;
     endtask
 
     // Wait for the third rising edge after a release: the synchronizer holds the domain for two
@@ -377,6 +382,7 @@ module moraine_tb;
         trst_n = 1'b1;
         #120;
         pulse_resets(1, 1, 1);
+        sram_fault_pkg::enable_check = 1;
         ring.armed = 1;
         sink.armed = 1;
         sink.hold_low = 0;
@@ -486,6 +492,7 @@ module moraine_tb;
                 end
                 if (skip < expected.size()) begin
                     $display("sink: %0d record(s) dropped before record %0d", skip, expected[skip].index);
+                    if (first_dropped < 0) first_dropped = expected[0].index;
                     repeat (skip) void'(expected.pop_front());
                     dropped_seen += skip;
                     difference = -1;
@@ -515,6 +522,8 @@ module moraine_tb;
         end
         if (expected.size() > 0) begin
             if (allow_drops) begin
+                $display("sink: %0d record(s) dropped from record %0d on", expected.size(), expected[0].index);
+                if (first_dropped < 0) first_dropped = expected[0].index;
                 dropped_seen += expected.size();
                 expected.delete();
             end else begin
@@ -544,8 +553,7 @@ module moraine_tb;
     endtask
 
     // Thresholds that flag pulses and tones in part of the cells. Wt differs by at most one slot between
-    // bands: a record lasts from the handover of the band with the smallest Wt to that of the largest, and
-    // with L = 1 a spread of two slots needs three result halves, which drops records by design.
+    // bands here, and the widen test takes a spread of two.
     task automatic set_flagging(bit widest = 0);
         int shift [4] = '{0, 2, 5, 9};
         int hold [4] = '{0, 3, 7, 1};
@@ -710,8 +718,9 @@ module moraine_tb;
         run_slots(4, seed + 12);
         check_settings("after the stops");
 
-        // Bands that leave two slots apart keep three records in flight with L = 1, so records may drop
-        // while running, but the stop must still deliver the last one and clear BUSY
+        // Bands that leave two slots apart keep three records open with L = 1. This part checks that the stop
+        // delivers the last record and clears BUSY and that DROPPED_RECORDS counts every record missing,
+        // and the widen test checks that none is missing.
         reg_write(0, TOP_BAND_ENABLE, 32'hF);
         set_integration(16, 1);
         reg_write(1, BAND_WIDEN, 32'h0);
@@ -1033,6 +1042,47 @@ module moraine_tb;
         end
     endtask
 
+    // Core reset late in a BIST run, when every partition's engine is on its V macro and the top's on the
+    // result macro. The macro enables must stay low in the cycles around the fall of each BIST enable, so
+    // the SRAM models' check stays armed. The reset stops the run and clears DONE, ACTIVE and FAIL.
+    localparam longint BIST_RESET_CYCLES = 16_000;
+
+    task automatic test_bist_reset();
+        logic [20:0] status;
+        logic [31:0] value;
+        longint started;
+        pulse_resets(1, 0, 0);
+        first_access(1);
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("bist reset: BIST_STATUS 0x%06h after rst_n", status));
+
+        // Start BIST and reset the core between two clk edges, 16,000 cycles into the run
+        $display("%0t: bist reset: BIST start", $time);
+        tap.bist_start();
+        started = cycle;
+        #3000;
+        bist_status(status);
+        if (status !== 21'b100) fail($sformatf("bist reset: BIST_STATUS 0x%06h after an accepted start", status));
+        while (cycle < started + BIST_RESET_CYCLES) @(posedge clk);
+        @(negedge clk);
+        $display("%0t: bist reset: rst_n falls %0d cycles after the start", $time, cycle - started);
+        pulse_resets(1, 0, 0);
+        first_access(1);
+
+        // Check that the run has stopped and stays stopped
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("bist reset: BIST_STATUS 0x%06h after rst_n stopped BIST", status));
+        read_status(value);
+        if (value[3:0] !== 4'b0000) fail($sformatf("bist reset: STATUS 0x%01h after rst_n stopped BIST", value[3:0]));
+        #20000;
+        bist_status(status);
+        if (status !== 21'd0) fail($sformatf("bist reset: BIST_STATUS 0x%06h 20 us after rst_n stopped BIST", status));
+
+        // Run slots through every macro that BIST left
+        set_integration(16, 1);
+        run_slots(1, seed + 72);
+    endtask
+
     // Back-pressure that drops records while running and none at a stop. With Wt = 0 and L = 1 the record
     // of slot n is handed over early in slot n + 1 and streamed well before slot n + 2.
     task automatic test_backpressure();
@@ -1067,6 +1117,85 @@ module moraine_tb;
         // RUN clears the count
         dropped_seen = 0;
         run_slots(2, seed + 51);
+    endtask
+
+    // Wt of 2 in band 0 and of 0 in the other bands, with L = 1. The other bands hand a record over as
+    // soon as its slot is fused, and band 0 two slots later, so three records are open at a time.
+    localparam int WIDEN_SLOTS = 9;
+    localparam int WIDEN_HELD_SLOTS = 6;
+    localparam int WIDEN_PHASE [4] = '{0, 11, 23, 37};
+
+    // Reset the core, then set L = 1 and WIDEN of band 0 and leave every other setting at its reset value
+    task automatic widen_from_reset();
+        int status;
+        logic [31:0] value;
+        pulse_resets(1, 0, 0);
+        for (int tries = 0; tries < 8; tries++) begin
+            access(0, 0, TOP_ID, 32'd0, status, value);
+            if (status != STATUS_CORE_RESET) break;
+        end
+        if (status != STATUS_OK || value !== DESIGN_ID) fail($sformatf("widen: ID 0x%08h with status %0d after rst_n", value, status));
+        reg_write(0, TOP_INTEGRATION, 32'h0001_0010);
+        reg_write(4, BAND_WIDEN, 32'h0000_0002);
+
+        // Give each band its own phase within a spectrum
+        source.clear_scenario();
+        for (int b = 0; b < 4; b++) begin
+            source.gap_at[b].push_back(0);
+            source.gap_length[b].push_back(WIDEN_PHASE[b]);
+        end
+    endtask
+
+    task automatic test_widen();
+        logic [31:0] value;
+
+        // Run nine slots with the east stream ready in every cycle. No half is then ever taken by a
+        // record that waits for the east stream, so every record must come out.
+        widen_from_reset();
+        check_settings("widen: after rst_n and the two writes");
+        $display("%0t: widen: %0d slots, Wt 2 in band 0 and 0 in bands 1 to 3, east stream ready", $time, WIDEN_SLOTS);
+        dropped_seen = 0;
+        first_dropped = -1;
+        start_run(seed + 120, 0, 0);
+        stop_run(WIDEN_SLOTS - 1);
+        finish_run(1, -1);
+        reg_read(0, TOP_DROPPED_RECORDS, value);
+        $display("widen: %0d of %0d records left the east stream, DROPPED_RECORDS %0d", checked.size(), checked.size() + dropped_seen, value);
+        if (dropped_seen != 0) fail($sformatf("widen: %0d of %0d records missing with res_ready high, first is record %0d", dropped_seen, checked.size() + dropped_seen, first_dropped));
+        else if (checked.size() != WIDEN_SLOTS) fail($sformatf("widen: %0d records, expected %0d", checked.size(), WIDEN_SLOTS));
+        if (value != 0) fail($sformatf("widen: DROPPED_RECORDS %0d with res_ready high, expected 0", value));
+        source.clear_scenario();
+
+        // Hold the east stream from the rise of RUN. The halves keep records 0 and 1, and every later record
+        // is dropped at its first handover while RUN is set, so with L = 1 DROPPED_RECORDS is two less than
+        // the slots handed over. Bands 1 to 3 hand slot n over about 600 cycles after it ends, and slot n + 1
+        // not before it ends, so a read 12 spectra into slot 4 finds slots 0 to 3 handed over.
+        widen_from_reset();
+        $display("%0t: widen: %0d slots with the east stream held from the rise of RUN", $time, WIDEN_HELD_SLOTS);
+        dropped_seen = 0;
+        first_dropped = -1;
+        last_matched_index = -1;
+        sink.hold_low = 1;
+        start_run(seed + 121, 0, 0);
+        while (source.grid < (4 * 16 + 12) * 128) @(posedge clk);
+        reg_expect(0, TOP_DROPPED_RECORDS, 32'd2, "widen: DROPPED_RECORDS in slot 4 with the east stream held");
+
+        // Clear RUN 12 spectra into slot 5, after the handover of slot 4. The record of slot 5 is handed over
+        // while stopping, so it waits for a half and is not dropped.
+        stop_run(WIDEN_HELD_SLOTS - 1, 12);
+        while (!model.run.finished()) @(posedge clk);
+        cycles(3000);
+        if (sink.words != 0 || sink.records.size() != 0) fail("widen: words left the east stream while res_ready was low");
+        sink.hold_low = 0;
+        finish_run(1, -1);
+        reg_read(0, TOP_DROPPED_RECORDS, value);
+        $display("widen: %0d records left the east stream after the hold, %0d missing from record %0d, last record %0d, DROPPED_RECORDS %0d",
+                 checked.size(), dropped_seen, first_dropped, last_matched_index, value);
+        if (checked.size() != 3 || dropped_seen != WIDEN_HELD_SLOTS - 3 || first_dropped != 2 || last_matched_index != WIDEN_HELD_SLOTS - 1) begin
+            fail($sformatf("widen: records 0, 1 and %0d expected after the hold", WIDEN_HELD_SLOTS - 1));
+        end
+        if (int'(value) != WIDEN_HELD_SLOTS - 3) fail($sformatf("widen: DROPPED_RECORDS %0d after the hold, expected %0d", value, WIDEN_HELD_SLOTS - 3));
+        source.clear_scenario();
     endtask
 
     // Overload of the long integration, with M below the specified range and all four bands enabled. The
@@ -1889,7 +2018,6 @@ module moraine_tb;
         // Long core reset: the node answers CORE_RESET and changes nothing
         set_marks();
         rst_n = 1'b0;
-        sram_fault_pkg::enable_check = 0;
         model.core_reset();
         cycles(20);
         if (pblank !== 4'b0 || res_valid !== 1'b0) fail("pblank or res_valid high in a core reset");
@@ -1899,7 +2027,6 @@ module moraine_tb;
         rst_n = 1'b1;
         blank_check_from = cycle + 12;
         cycles(8);
-        sram_fault_pkg::enable_check = 1;
         check_settings("after a long core reset");
 
         // An access in the first cycle after each reset alone
@@ -1938,13 +2065,11 @@ module moraine_tb;
 
         // Core reset held while a BIST start is asked for
         rst_n = 1'b0;
-        sram_fault_pkg::enable_check = 0;
         model.core_reset();
         tap.bist_start();
         #2000;
         rst_n = 1'b1;
         cycles(8);
-        sram_fault_pkg::enable_check = 1;
         #3000;
         bist_status(status);
         if (status !== 21'd0) fail($sformatf("BIST_STATUS 0x%06h after a start during a core reset", status));
@@ -2008,6 +2133,8 @@ module moraine_tb;
                     "overload": test_overload();
                     "silent_stop": test_silent_stop();
                     "wrap": test_wrap();
+                    "widen": test_widen();
+                    "bist_reset": test_bist_reset();
                     default: fail($sformatf("unknown test %s", names[n]));
                 endcase
             end
