@@ -480,3 +480,38 @@ and 99 is ``sample_count`` not reset. Cases read and found sound: the workload s
 seeded generator, so new bench code does not move it; bench edits do not renumber the draw, and the record
 check holds no mutant or bench-time figure; 26 of 30 and 14 of 20 are the release bars; M = 1,024 lies within
 the specified range.
+
+Faults found in release 2.1
+---------------------------
+
+Two faults were found in release 2.1's RTL after its layout, both outside the cases that the plan and the
+bench had worked through. Run r18 mends both and rebuilds both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 30 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - With L = 1, WIDEN of band 0 at Wt = 2 and the other bands at 0, band 0 lets each slot leave about two
+       slots after the others. Records n and n + 1 still hold both result halves when the other bands hand
+       over the first value of slot n + 2, so that record is dropped although ``res_ready`` is always high
+       (7 of 9 records out, ``DROPPED_RECORDS`` 2).
+     - wrong behaviour
+     - The long integration holds a record's first handover while running, as it did while stopping, until
+       a half is empty. The record is dropped only when both halves hold complete records that wait for the
+       east stream.
+     - ``test=bands,widen``
+   * - R31
+     - A core reset during memory BIST drops a macro's BIST enable at the same instant as its memory enables,
+       so the BIST enable changes in the cycle after an edge with the macro enabled, which the kit's SRAM
+       operation tables forbid. The SRAM wrappers' checks rested during a reset and the bench's models were
+       switched off there, so neither saw it.
+     - wrong behaviour
+     - The BIST controllers clear the BIST enable at the first clock edge in reset. The wrappers' checks and
+       the models' check hold across every core reset.
+     - ``test=bist,bist_reset`` and ``test=resets``; the partition's bench, ``test=bist``

@@ -4,19 +4,19 @@ moraine,bench_activity_start_ns,18264
 moraine,bench_blank_latency_cycles,4
 moraine,bench_cycles,27717
 moraine,bench_samples_per_kcycle,4000
-moraine,cell_area_um2,489527
+moraine,cell_area_um2,488750
 moraine,core_area_um2,1.55415e+06
 moraine,die_area_um2,7.41935e+06
-moraine,excepted_endpoints,3386
+moraine,excepted_endpoints,3380
 moraine,exceptions,14
-moraine,hold_slack_ns,0.063402
+moraine,hold_slack_ns,0.067084
 moraine,max_delays_ns,87.98
 moraine,period_ns,8.68
-moraine,power_mw,121.812
-moraine,setup_slack_ns,0.814525
-moraine,synth_cells,23467
-moraine,timed_endpoints,27772
-moraine,wire_length_um,1.84598e+06
+moraine,power_mw,121.525
+moraine,setup_slack_ns,0.689012
+moraine,synth_cells,23510
+moraine,timed_endpoints,27763
+moraine,wire_length_um,1.82768e+06
 moraine_eco,bench_activity_end_ns,240584
 moraine_eco,bench_activity_start_ns,18264
 moraine_eco,bench_blank_latency_cycles,4
@@ -40,19 +40,19 @@ rfi_band,bench_activity_start_ns,18264
 rfi_band,bench_blank_latency_cycles,4
 rfi_band,bench_cycles,27717
 rfi_band,bench_samples_per_kcycle,4000
-rfi_band,cell_area_um2,454703
+rfi_band,cell_area_um2,453722
 rfi_band,core_area_um2,1.35759e+06
 rfi_band,die_area_um2,1.37226e+06
-rfi_band,excepted_endpoints,5168
+rfi_band,excepted_endpoints,5172
 rfi_band,exceptions,6
-rfi_band,hold_slack_ns,0.090886
+rfi_band,hold_slack_ns,0.078035
 rfi_band,max_delays_ns,29.3
 rfi_band,period_ns,8.68
-rfi_band,power_mw,25.2675
-rfi_band,setup_slack_ns,0.206005
-rfi_band,synth_cells,23365
-rfi_band,timed_endpoints,28448
-rfi_band,wire_length_um,1.57794e+06
+rfi_band,power_mw,25.2286
+rfi_band,setup_slack_ns,0.186763
+rfi_band,synth_cells,23344
+rfi_band,timed_endpoints,28456
+rfi_band,wire_length_um,1.54911e+06
 rfi_band_eco,bench_activity_end_ns,240584
 rfi_band_eco,bench_activity_start_ns,18264
 rfi_band_eco,bench_blank_latency_cycles,4
