@@ -32,7 +32,7 @@ MODEL_FILES = [
     "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
     "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
 ]
-PARTITION_BENCH = ["rtl/moraine_pkg.sv", "tb/rfi_band_tb.sv"]
+PARTITION_BENCH = ["rtl/moraine_pkg.sv", "tb/rfi_band_monitors.sv", "tb/rfi_band_tb.sv"]
 TOP_BENCH = [
     "rtl/moraine_pkg.sv",
     "model/moraine_model_pkg.sv",
