@@ -10,9 +10,29 @@ Moraine-RFI interface document, and behaviour in the Moraine-RFI specification.
 
 Figures in this guide are those of release 1.0 and come from run r10, the release run of a clean clone of
 commit 55a8c4a, whose whole sign-off gives ``SIGNOFF PASS`` for the partition and for the top, where no later
-run changed them. Releases 2.0 and 2.1 keep that die, core and pins. Figures that depend on the layout, such
+run changed them. Releases 2.0 to 2.2 keep that die, core and pins. Figures that depend on the layout, such
 as timing, power, drop and chain lengths, come from run r16 (``runs/r16_release_2_1.rst``), the build of
-release 2.1, and each names its run.
+release 2.1, or from run r18 (``runs/r18_release_2_2.rst``), the build of release 2.2, and each names its run.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two faults of its RTL mended and both levels rebuilt. Two behaviours change
+at the block's ports:
+
+* With bands at different time widening (WIDEN's Wt), a record is no longer dropped while the east stream
+  keeps up. The top now holds ``rei_ready`` of a band whose next value would open a record while no result
+  half is empty, also while ``RUN`` is set, and drops the record only when both halves hold complete records
+  that wait for the east stream. With L = 1 and Wt of 2 in one band and 0 in the others, release 2.1
+  dropped 2 of the 9 records of a nine-slot run with ``res_ready`` always high (run r18). A held east stream still
+  keeps the first two records and drops the later ones while ``RUN`` is set.
+* A core reset during memory BIST no longer changes a macro's BIST enable next to an access. The BIST enable
+  now falls at the first ``clk`` edge in reset, so keep ``clk`` running while ``rst_n`` is low, as the
+  reset's 200 ns minimum already implies.
+
+The register map, ports, pins, constraints, power goals and scan chains' number and pins are release 2.1's.
+Replace every layout view of both levels: the GDS, netlists, LEF abstracts, timing views and parasitics.
+The state of release 2.2 is in the README's table of targets and in run r18's record.
 
 Release 2.1
 -----------
