@@ -77,10 +77,8 @@ levels with the power goals, and ``make checks``, ``make handoff`` (40 of 40 rea
 DRC rules pass on that build. ``make release-checks`` fails: the partition's main bench alone catches 25 of
 30 mutants against the release bar of 85%, and the top's run fails only where it reads the partition's
 verdict. The testbench is no longer locked. The interface document now gives the partition's port rules and
-its reset window, which the partition's bench checks in every cycle, and the partition's own bench is to
-become its main bench so that the partition is verified at its ports (run r17, in progress). Until release
-2.1 passes its release checks, release 2.0 stays the signed-off release, and release 2.1's views serve
-planning with its power and drop.
+its reset window, which the partition's bench checks in every cycle (run r17). Release 2.2 replaces release
+2.1, whose RTL holds the two faults that release 2.2 mends.
 
 Release 2.0
 -----------

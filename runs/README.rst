@@ -394,5 +394,57 @@ give the failing paths, the diagnosis and the fix of each.
      - none
      - 0
      - top gate simulation 24 of 24 on run r16's netlists; port monitors in the partition's bench
+   * - r18 release 2.2, first rebuild
+     - fix-rtl branch before the flag margin, 4 threads
+     - rfi_band, moraine
+     - GDS; timing, corners and clocks only (``--only``)
+     - +0.176, +0.697 (sign-off); flat +0.161
+     - 0
+     - +0.074, +0.063 (sign-off); flat +0.024
+     - none
+     - 0
+     - flat setup on the kurtosis compare into ``rpt_flags[0]``
+   * - r18 release 2.2, development build
+     - 6443e15
+     - rfi_band
+     - GDS, SIGNOFF PASS (29 checks, with --record), 25.23 mW
+     - +0.187 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - none
+     - 0
+     - 29,983 placed cells
+   * - r18 release 2.2, development build
+     - 6443e15
+     - moraine
+     - GDS, SIGNOFF PASS (30 checks, with --record), 121.5 mW; make checks pass with the BIST netlist check
+       of 7b847b2
+     - +0.689 (sign-off); flat +0.275
+     - 0
+     - +0.067 (sign-off); flat +0.014
+     - none
+     - 0
+     - 30,209 placed top cells
+   * - r18 release 2.2, clean run
+     - 7b847b2 (layout built at 1ea8b2a)
+     - rfi_band, moraine
+     - GDS, SIGNOFF PASS (30 and 31 checks, lock, record and goals); make checks and make handoff pass
+     - +0.187, +0.689 (sign-off)
+     - 0
+     - +0.078, +0.067 (sign-off)
+     - none
+     - 0
+     - figures as the development build; starting utilization 53.4%
+   * - r18 release 2.2, release checks
+     - 7b847b2 on the clean build
+     - rfi_band, moraine
+     - SIGNOFF FAIL: partition mutants 83.3% (25 of 30) against 85%; the top fails only its levels check,
+       which reads the partition's verdict; top mutants 90.0%
+     - +0.187, +0.689 (sign-off)
+     - 0
+     - +0.078, +0.067 (sign-off)
+     - none
+     - 0
+     - gate simulation 24 of 24 at each level
 
 Sign-off figures are recorded in ``signoff.csv`` by ``signoff run --record``.

@@ -61,7 +61,19 @@ macro. Both controllers now clear ``bist_enable`` synchronously at the first ``c
 after the enables have fallen. Test mode holds every macro enable low, so scan is unaffected, and the reset
 synchronizer keeps the core in reset for at least two edges.
 
-The wrappers' checks now hold across every reset. They are written so that at power-up they look back only
+The wrappers' checks now hold across every reset. Seen failing once: with release 2.1's two BIST
+controllers put back into a scratch copy of release 2.2, the simulator runs ``test=bist,bist_reset`` with the
+models' errors above and, at the same edge, the wrappers' new ``quiet_before_bist_change`` in the result
+macro and all four V tile macros::
+
+    ERROR: rtl/lib/sram_1p_512x64.sv:67: [ProcAssertFail] concurrent assertion failed
+    ERROR: rtl/lib/sram_1p_512x32.sv:66: [ProcAssertFail] concurrent assertion failed
+
+The simulator then exits with 1 while the bench's last line still reads ``BENCH PASS``, because the bench
+does not count the models' or the wrappers' errors among its failures. Sign-off fails such a run on the
+error itself, and the netlist checks read the exit code, so the bench's own count is a weakness, not a gap.
+
+ They are written so that at power-up they look back only
 over edges at which the reset holds every enable low. In two-state simulation an asynchronous reset acts only
 on a falling edge, and a synchronizer that started low passed none on, so the core ran from its random start
 state for the first 220 ns of every run with random initial values, and the wrappers' checks failed there at
@@ -193,3 +205,55 @@ port monitors that it instantiates since run r17. With the monitors' file in its
 runs pass on these netlists, and the checks after it pass too: flat timing as above, drop 0.129% of the
 supply at 1.25 times peak with the worst wire at 32.9% and the worst via at 16.2% of their current share, the
 floorplan and scan targets at both levels, and a starting utilization of 53.4%.
+
+Clean run
+---------
+
+A fresh clone beside the locked limits, with ``build/`` linked to an empty folder under ``/var/cache``, built
+both levels at commit 1ea8b2a with ``make backend-rfi_band backend-moraine THREADS=8`` (3 min 36 s), and its
+final DEFs and netlists came out equal to the development build's. The clone then moved to commit 7b847b2,
+which changed only the BIST netlist check and so left every stage standing, and ran ``make signoff
+THREADS=14`` without ``--record`` (55 min 38 s with ``make checks``). Both levels give ``SIGNOFF PASS`` with
+lock, record and the power goals, so every recorded figure repeated, and ``make checks`` passes. Its
+excerpts are ``runs/signoff/rfi_band_r18.txt`` and ``runs/signoff/moraine_r18.txt``::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rfi_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS moraine: 31 passed; not applicable: frozen, rebuilt, faults
+    scan shift: PASS, 21 chains of moraine, lengths [733, 734, ..., 873, 873, 873, 873, 83]
+    xprop: PASS, no control output of moraine unknown in 400 cycles after a 200 ns reset
+    bist: PASS, clean runs and 22 fault runs on moraine, rfi_band
+    flat timing: moraine func  slow setup wns    0.275 ns tns      0.000 ns unannotated 0
+    flat timing: moraine func  fast hold  wns    0.014 ns tns      0.000 ns unannotated 0
+    ir/em: drop of all levels 0.129% (1.55 mV) at 1.25 times peak, within the 2% limit
+
+Release checks and hand-off
+---------------------------
+
+``make release-checks THREADS=14`` then ran both levels at the release bars on the clean build (44 min 26 s,
+with the hand-off beside it for its first 9 minutes). Its excerpts are
+``runs/signoff/rfi_band_release_r18.txt`` and ``runs/signoff/moraine_release_r18.txt``::
+
+    PASS  gatesim      24 of 24 items passed, 1113 s
+    FAIL  mutants      1 of 2 items passed, 1291 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+    SIGNOFF FAIL rfi_band (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    PASS  gatesim      24 of 24 items passed, 851 s
+    PASS  mutants      2 of 2 items passed, 1202 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL moraine (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+The mended RTL draws the same mutants with the same verdicts as release 2.1. The partition's main bench alone
+catches 25 of 30 (83.3%) and 15 of 20 (75.0%), and its survivors are release 2.1's 3, 9, 15, 19 and 28 and
+control 91, 98, 99, 105 and 107, of which its own bench catches 3, 9, 19, 91 and 105 in the ordinary run. The
+top's bench catches 27 of 30 and 20 of 20, with survivors 1, 9 and 12. The new tests move neither count.
+Gate simulation of every run passes on both final netlists.
+
+``make handoff`` on the clean build passes its read-back, 40 of 40, in 9 min 18 s beside the release checks.
+
+Not run in this release: the kit's extra DRC rules on the top (``make drc-extra-moraine``). Still open: flat
+setup +0.275 ns against +0.30 ns (above), the partition's release bar, density and fill, and the stop bound,
+which rests on a derivation.
