@@ -254,6 +254,13 @@ Gate simulation of every run passes on both final netlists.
 
 ``make handoff`` on the clean build passes its read-back, 40 of 40, in 9 min 18 s beside the release checks.
 
+CI: ``.ci/run`` in a fresh clone of commit 4eac504 with an empty HOME passed its 11 steps in 1,105 s, alone
+on the machine::
+
+    == moraine: signoff-moraine passed in 815 s
+    == rfi_band: signoff-rfi_band passed in 1105 s
+    ci: 11 passed, 0 failed in 1105 s
+
 Not run in this release: the kit's extra DRC rules on the top (``make drc-extra-moraine``). Still open: flat
 setup +0.275 ns against +0.30 ns (above), the partition's release bar, density and fill, and the stop bound,
 which rests on a derivation.
